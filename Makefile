@@ -186,9 +186,14 @@ ci: build-link macro-views macro-views-cases check-flow-cases
 	$(MAKE) views-cases
 
 # Whole sign-off from a clean checkout to GDS, then the project's own checks of the targets it does not measure
+# The run's verdict is make's exit status; the own checks and views still run after a failed verdict.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?= --record
 signoff: build-link macro-views final
-	-$(SIGNOFF_CMD) run signoff/cru.toml -j 2 --record
-	$(MAKE) -k checks views views-check views-arcs
+	@status=0; \
+	$(SIGNOFF_CMD) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks views views-check views-arcs || status=1; \
+	exit $$status
 
 include scripts/checks.mk
 
