@@ -8,7 +8,7 @@ cru,bench_recovery_latency_cycles,3
 cru,cell_area_um2,13576.4
 cru,core_area_um2,29227.9
 cru,die_area_um2,29986.7
-cru,die_aspect,1.49885
+cru,die_aspect,1.49809
 cru,excepted_endpoints,0
 cru,exceptions,1
 cru,hold_slack_ns,0.010514
@@ -16,5 +16,5 @@ cru,period_ns,0.909
 cru,power_mw,56.5423
 cru,setup_slack_ns,0.03158
 cru,synth_cells,77742
-cru,timed_endpoints,48980
+cru,timed_endpoints,48978
 cru,wire_length_um,636060
