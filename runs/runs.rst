@@ -107,3 +107,12 @@ named in the first column.
      - 0
      - 0
      - 13,576
+   * - 12_make_signoff_clean
+     - 328
+     - sign-off, whole, from a clean checkout (SIGNOFF PASS)
+     - +31.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 13,576
