@@ -187,7 +187,7 @@ ci: build-link macro-views macro-views-cases check-flow-cases
 
 # Whole sign-off from a clean checkout to GDS, then the project's own checks of the targets it does not measure
 # The run's verdict is make's exit status; the own checks and views still run after a failed verdict.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
 signoff: build-link macro-views final
 	@status=0; \
