@@ -100,7 +100,7 @@ named in the first column.
      - 13,576
    * - 11_scan_enable_slew
      - 328
-     - sign-off (stopped before the port audit ended)
+     - sign-off (stopped before the port audit ended; run 12 finished it)
      - +31.6
      - 0
      - +10.5
@@ -110,6 +110,15 @@ named in the first column.
    * - 12_make_signoff_clean
      - 328
      - sign-off, whole, from a clean checkout (SIGNOFF PASS)
+     - +31.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 13,576
+   * - 13_release_run
+     - 328
+     - sign-off with --release (SIGNOFF PASS), after a partial run that renewed the record
      - +31.6
      - 0
      - +10.5
