@@ -354,30 +354,20 @@ ones that shape the core's design are these:
 Open items
 ----------
 
-The block is not signed off at release 1.0. These items are open, and each
-stands in ``signoff/pending`` with its figure:
-
-* Sign-off's checks clocks, sdc, constrained and exceptions, and goals and
-  record after them, have not been judged by a whole run on the release
-  layout. They wait on the port audit, which took 4 h 18 min for the two
-  modes, one after the other, in a whole run of 5 h 35 min (record 08, where
-  they passed on the layout of record 07). The project's stand-ins pass:
-  every register on a port path lies within 14.9 ps of the mean clock
-  arrival at SS, TT and FF in both modes (``make clock-tree``, bound 30 ps),
-  and CI's early run passes sdc, constrained and exceptions on the placed
-  layout.
-* ``runs/signoff.csv`` holds the figures of the whole run on the layout of
-  record 07 (record 08), not those of the release layout.
+Nothing is open at release 1.0.1: ``signoff/pending`` is empty, and the
+whole sign-off run of ``make signoff`` on a clean checkout ended in SIGNOFF
+PASS (record 12). ``signoff run --release``, on commit e072c44 with the
+record of the release layout, ended in SIGNOFF PASS with 29 checks passed
+(record 13).
 
 Noted, and not open:
 
 * The region-filter mutant of review finding W2 is equivalent and survives
   (29 of 30 mutants caught).
-* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 08)
+* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 12)
   and leaves out the rules that stock blocks also break.
 * The output registers of ``vd_*`` and ``ren_stall`` sit up to 201 um from
   their pins (see Port budgets).
-* ``make signoff`` has not been run from an empty build folder in one go for
-  this release, and ``signoff run --release`` has not been run. The release
-  layout was rebuilt from committed files in a clean checkout by CI, and its
-  routed DEF was byte for byte the one that sign-off read.
+* Paths through the SRAM macros, and the macros' power, rest on their
+  typical-only views and the specification's macro power: sign-off notes
+  them as estimates (record 12).

@@ -1,6 +1,41 @@
 Buncrana-CRU release notes
 ==========================
 
+Version 1.0.1
+-------------
+
+Version 1.0.1 is the commit whose subject is "Release Buncrana-CRU 1.0.1". It
+is version 1.0 signed off: the RTL, constraints, flow and layout are 1.0's
+(the layout of commit 0b9706e), and its figures come from ``make signoff`` on
+a clean checkout of commit 5ead63d with an empty build folder (record 12).
+That run rebuilt the routed layout byte for byte, and its whole sign-off
+ended in SIGNOFF PASS with 28 checks passed, clocks, sdc, constrained,
+exceptions, goals and the record among them; the project's own checks and the
+hand-off views passed after it. ``signoff run --release``, on commit e072c44
+with the record of the release layout, ended in SIGNOFF PASS with 29 checks
+passed (record 13).
+
+What changed since 1.0, with the reason for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - The pending list is empty
+     - its six rows stood only for checks that no whole run had reached on
+       the release layout; record 12 passed them all
+   * - ``runs/signoff.csv`` holds the release layout's figures
+     - it held those of the layout of record 07, 2.9% apart in cell area,
+       over the 2% that sign-off's record check allows
+   * - ``make signoff`` fails on a verdict other than SIGNOFF PASS, after
+       running every own check, and runs sign-off on six cores
+       (``SIGNOFF_JOBS``)
+     - it ignored the verdict; on six cores the port audits of the two modes
+       run side by side, and the whole command took 3 h 09 min (record 12),
+       where the sign-off run alone took 5 h 35 min on two (record 08)
+
 Version 1.0
 -----------
 
@@ -61,4 +96,5 @@ The RTL is unchanged since RTL freeze (commit 6bfd44a, "Set PHYS_REGS to
      - the outline joined the limits at RTL freeze, and the port audit of the
        first whole sign-off did not finish (run 06)
 
-Open items at 1.0 are listed in the README and in ``signoff/pending``.
+The open items of 1.0 were the six pending rows named above; version 1.0.1
+closed them.
