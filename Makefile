@@ -44,7 +44,7 @@ STAGES := 1_floorplan 2_pins 3_taps 4_pdn 5_scan 6_global 7_place 8_cts 9_global
 previous_key := $(SYNTH_KEY)
 previous_stamp := $(SYNTH_STAMP)
 define stage_rule
-$(1)_KEY := $$(call digest,flow/$$($(1)_SCRIPT).tcl $$(FLOW_COMMON) $$($(1)_INPUTS),$$(previous_key) $$(value PNR_CMD))
+$(1)_KEY := $$(call digest,flow/$$($(1)_SCRIPT).tcl $$(FLOW_COMMON) $$($(1)_INPUTS),$$(previous_key) $$(value PNR_CMD) $$(value PNR_ENV))
 $(1)_STAMP := $$(FLOW_DIR)/$(1).stamp.$$($(1)_KEY)
 $$($(1)_STAMP): $$(previous_stamp) | $$(FLOW_DIR)/reports
 	@echo "flow: $(1)"

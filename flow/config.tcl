@@ -41,7 +41,6 @@ set clock_buffered_levels {2 4}
 set clock_tap_cell BUFx24_ASAP7_75t_L
 set clock_leaf_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_upper_layers M5:M7
-set clock_max_skew 30
 set macro_branch_span 30.0
 set macro_branch_pins 2
 set clock_macro_cell BUFx24_ASAP7_75t_L

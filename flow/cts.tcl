@@ -241,7 +241,7 @@ detailed_placement
 # Leaf trees under the taps and the gates. The tree builder keeps the trunk and the taps, and balances the regions and
 # the gated branches against each other with buffers of its own between them.
 set_dont_touch [lmap inst $clock_cells { $inst getName }]
-clock_tree_synthesis -buf_list $clock_leaf_cells -apply_ndr none -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_leaf_cells -apply_ndr none {*}$::env(CTS_ARGS)
 
 # Clock nets of the register tree, followed through buffers alone, or through the clock gates too
 proc tree_nets {{through_gates 0}} {
@@ -381,7 +381,7 @@ detailed_placement
 
 # Repair limits, on the scan enable's tree too, which case analysis would hide from the repair
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 read_sdc constraints/cru.sdc
 
 # Repair setup at SS and hold at FF behind the tree

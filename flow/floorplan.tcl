@@ -45,7 +45,11 @@ set m $core_margin
 set die_height [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)**2 - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
 set rows [expr {int(ceil(($die_height - 2*$m) / $row_height))}]
 set sites [expr {int(ceil(($a*$die_height - 2*$m) / $site_width))}]
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 [expr {$core_width + 2*$m}] [expr {$core_height + 2*$m}]] \
+    -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 set core [$block getCoreArea]

@@ -38,7 +38,7 @@ report_worst_slack -min -digits 1
 # Repair what the routes changed, the scan enable's tree included, then route the edits
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 read_sdc constraints/cru.sdc
 repair_timing -setup {*}$::env(SETUP_REPAIR_ARGS)
 # Let hold repair use the kit's delay cells, which the stock list bars with the other fractional sizes: one

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # Repair slew and load on the scan enable's tree too, which case analysis holds in every mode and hides from the repair
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 read_sdc constraints/cru.sdc
 detailed_placement
 
@@ -19,7 +19,7 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 read_sdc constraints/cru.sdc
 detailed_placement
 check_placement
