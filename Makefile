@@ -161,6 +161,10 @@ check-flow: $(11_eco_STAMP)
 	python3 scripts/check_flow.py $(FLOW_DIR)/11_eco.log $(FLOW_DIR)/reports/eco_drc.rpt $(FLOW_DIR)/reports/eco_limits.rpt
 
 # The routed layout check on a clean case and on one with a pin over its slew limit
+.PHONY: power-classes-cases
+power-classes-cases:
+	tests/cases/power_classes/run.sh
+
 .PHONY: check-flow-cases
 check-flow-cases:
 	python3 scripts/check_flow.py tests/cases/check_flow/eco_report.txt tests/cases/check_flow/drc_clean.rpt \
@@ -174,7 +178,7 @@ build-link:
 	@test -e build || ln -s $(CACHE) build
 
 # Continuous integration: function checks, the flow at full size through routing, equivalence, early sign-off, floorplan rules
-ci: build-link macro-views macro-views-cases check-flow-cases
+ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases
 	$(SIGNOFF_CMD) run signoff/cru.toml --only lock,design,bench,mutants --out build/signoff/ci -j 4
 	scripts/bench.sh verilator 192
 	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"

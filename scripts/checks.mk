@@ -47,6 +47,13 @@ scan-shift: $(11_eco_STAMP)
 reset-xcheck:
 	$(call run_check,RESET_XCHECK_WORK=$(CHECKS_DIR)/reset_xcheck scripts/reset_xcheck.sh,reset_xcheck)
 
+# Power by class and the free-clock registers' workload activity, from sign-off's power table
+SIGNOFF_POWER := build/signoff/cru/power
+.PHONY: power-classes
+power-classes:
+	$(call run_check,python3 scripts/power_classes.py --table $(SIGNOFF_POWER)/instances.tsv --netlist $(FINAL_NETLIST) \
+	    --activity build/signoff/cru/activity/activity.tcl,power_classes)
+
 # Report of the port paths: the registers that each port reaches, the logic between and how far they sit from the pin
 .PHONY: port-paths
 port-paths: $(11_eco_STAMP)
