@@ -1,9 +1,13 @@
 # Buncrana-CRU layout settings
 
 # Outline
+# Release 1.0 sized the core for 60% utilization at an aspect of 1.5 (516 rows of 3,885 sites). The outline is
+# part of the interface, so later releases keep it whatever their cell area.
 set core_utilization 0.60
 set outline_aspect 1.5
 set core_margin 1.08
+set outline_rows 516
+set outline_sites 3885
 
 # Macro groups
 set macro_halo 2.0

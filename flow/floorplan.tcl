@@ -32,24 +32,19 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2 (scan size), macros %.1f um2" $cell_area $macro_area]
 
-# Size the outline for the utilization, west-east over north-south at the aspect
+# Lay out the fixed outline in rows of the kit's site
 foreach lib [$db getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL" && $site ne ""} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $outline_aspect
-set m $core_margin
-set die_height [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)**2 - 4*$a*(4*$m*$m - $core_target))) / (2*$a)}]
-set rows [expr {int(ceil(($die_height - 2*$m) / $row_height))}]
-set sites [expr {int(ceil(($a*$die_height - 2*$m) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set rows $outline_rows
+set core_width [expr {$outline_sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 initialize_floorplan -site $site_name \
-    -die_area [list 0 0 [expr {$core_width + 2*$m}] [expr {$core_height + 2*$m}]] \
-    -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+    -die_area [list 0 0 [expr {$core_width + 2*$core_margin}] [expr {$core_height + 2*$core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
 set core [$block getCoreArea]
