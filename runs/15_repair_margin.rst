@@ -1,10 +1,10 @@
-Run 14: setup repair margin and slew buffers (draft)
-====================================================
+Run 15: setup repair margin and slew buffers
+============================================
 
 Release 1.0.1 places and routes 114,320 instances (without fill and taps)
 in 13,576 um2 of cells. Of these, 21,599 are setup repair buffers from
 placement (``rebuffer*``) and 10,204 are slew repair buffers (``load_slew*``).
-Run 14 tries to take both counts down without losing setup at SS or hold at
+Run 15 tries to take both counts down without losing setup at SS or hold at
 FF. Every run below starts from the same synthesized netlist in a build
 folder of its own. The 1.0.1 column is the flow of commit f67af0b run again,
 and its routed layout matches the release layout (114,320 instances,
