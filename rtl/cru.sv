@@ -374,6 +374,7 @@ module cru
   ) ring (
     .clk                     (core_clk),
     .rst                     (rst),
+    .scan_en                 (scan_en),
     .csr_write               (csr_write),
     .csr_number              (pin_dst_arch[ARCH_W-1:0]),
     .csr_value               (pin_pc[CSR_VALUE_W-1:0]),
@@ -450,6 +451,7 @@ module cru
   cru_shadow_map shadow (
     .clk           (core_clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .upd_valid     (decided),
     .upd_dst_valid (decide_alloc),
     .upd_dst_arch  (decide_dst_arch),

@@ -7,6 +7,7 @@ module cru_ckpt_ring
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // configuration writes from the P stage
   input  logic                              csr_write,
@@ -107,6 +108,7 @@ module cru_ckpt_ring
   logic [PENDING_W-1:0]     added_q [CKPTS];
   logic [PENDING_W-1:0]     completed_q [CKPTS];
   logic [3:0]               done_count [CKPTS];
+  logic [CKPTS-1:0]         pending_gclk;
   logic [PENDING_W-1:0]     open_added;
   logic [PENDING_W-1:0]     open_added_all;
   logic [PENDING_W-1:0]     open_added_lane0;
@@ -127,6 +129,8 @@ module cru_ckpt_ring
   logic [UNPROTECTED_W-1:0] limit;
   logic [2:0]               over_limit;
   logic                     recover_over_limit;
+  logic                     resolve_any;
+  logic [CKPTS-1:0]         older_gclk;
 
   // ages from the head
   logic [CKPT_W-1:0]        age [CKPTS];
@@ -355,9 +359,18 @@ module cru_ckpt_ring
     end
   end
 
-  // pending counts
-  always_ff @(posedge clk) begin
-    for (int id = 0; id < CKPTS; id++) begin
+  // Pending counts, one gated clock per ID. A count can change only on a reset, a recovery, a bundle in the decision
+  // stage at the open or next ID, or a completion of its own. The enable leaves out the kill and the open decision,
+  // which only narrow it, to keep it off the decision's longest paths.
+  for (genvar id = 0; id < CKPTS; id++) begin : g_pending
+    cru_clock_gate pending_gate (
+      .clk     (clk),
+      .en      (rst | recover | (decide_valid & (CKPT_W'(id) == open_q | CKPT_W'(id) == new_id)) | (|done_count[id])),
+      .test_en (scan_en),
+      .gclk    (pending_gclk[id])
+    );
+
+    always_ff @(posedge pending_gclk[id]) begin
       if (rst) begin
         added_q[id] <= '0;
         completed_q[id] <= '0;
@@ -414,9 +427,20 @@ module cru_ckpt_ring
     end
   end
 
-  // totals of the older checkpoints, one per ID
-  always_ff @(posedge clk) begin
-    for (int id = 0; id < CKPTS; id++) begin
+  // Totals of the older checkpoints, one gated clock per ID. The enable takes any unprotected resolve, without the
+  // live and age terms of the drop, and any bundle in the decision stage at the next ID, to keep it off the ring's
+  // longest paths.
+  assign resolve_any = |(resolve_valid & resolve_unprotected);
+
+  for (genvar id = 0; id < CKPTS; id++) begin : g_older
+    cru_clock_gate older_gate (
+      .clk     (clk),
+      .en      (rst | resolve_any | (decide_valid & CKPT_W'(id) == new_id)),
+      .test_en (scan_en),
+      .gclk    (older_gclk[id])
+    );
+
+    always_ff @(posedge older_gclk[id]) begin
       if (rst) begin
         older_total_q[id] <= '0;
       end else if (open_now && CKPT_W'(id) == new_id) begin

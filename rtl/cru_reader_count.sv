@@ -46,6 +46,7 @@ module cru_reader_count
     localparam int END = (FIRST + REGION_SIZE < PHYS_REGS) ? FIRST + REGION_SIZE : PHYS_REGS;
     localparam int ROW_FIRST = FIRST / 8;
     localparam int ROWS = (END - 1) / 8 - ROW_FIRST + 1;
+    localparam int PAIRS = (END - FIRST + 1) / 2;
 
     logic [LANES-1:0]       inc_hit;
     logic [LANES-1:0]       dec_hit;
@@ -59,6 +60,11 @@ module cru_reader_count
     logic [ROWS-1:0]        dec_row [LANES];
     logic [7:0]             inc_column [LANES];
     logic [7:0]             dec_column [LANES];
+    logic [ROWS-1:0]        row_hit;
+    logic [END-FIRST-1:0]   delta_held;
+    logic [ROWS-1:0]        row_held;
+    logic [ROWS-1:0]        delta_gclk;
+    logic [PAIRS-1:0]       count_gclk;
 
     // Each copy keeps only the lanes that land in its own range. The copies
     // then differ, so synthesis cannot merge them back into one register.
@@ -115,6 +121,43 @@ module cru_reader_count
       end
     end
 
+    // Stop the deltas of a row while no tag reaches the row and none of them is held. The row
+    // hits come from the predecoded rows, well ahead of the adders.
+    always_comb begin
+      for (int row = 0; row < ROWS; row++) begin
+        row_hit[row] = 1'b0;
+        row_held[row] = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          row_hit[row] |= inc_row[lane][row] | dec_row[lane][row];
+        end
+        for (int index = FIRST; index < END; index++) begin
+          if (index / 8 - ROW_FIRST == row) begin
+            row_held[row] |= delta_held[index-FIRST];
+          end
+        end
+      end
+    end
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+      cru_clock_gate delta_gate (
+        .clk     (clk),
+        .en      (rst | row_hit[row] | row_held[row]),
+        .test_en (scan_en),
+        .gclk    (delta_gclk[row])
+      );
+    end
+
+    // Stop the counts of a pair of registers while neither holds a delta. Their next state then
+    // equals their state, and the enable comes straight from registers, off the adders' path.
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      cru_clock_gate count_gate (
+        .clk     (clk),
+        .en      (rst | (|delta_held[2*pair +: ((2*pair + 1 < END - FIRST) ? 2 : 1)])),
+        .test_en (scan_en),
+        .gclk    (count_gclk[pair])
+      );
+    end
+
     for (genvar index = FIRST; index < END; index++) begin : g_counter
       localparam int ROW = index / 8 - ROW_FIRST;
       localparam int COLUMN = index % 8;
@@ -141,14 +184,28 @@ module cru_reader_count
       // accumulate the count
       assign count_next = count_q + {delta_q[4], delta_q};
 
-      always_ff @(posedge clk) begin
+      assign delta_held[index-FIRST] = |delta_q;
+
+      always_ff @(posedge delta_gclk[ROW]) begin
         if (rst) begin
           delta_q <= '0;
-          count_q <= '0;
-          zero <= 1'b1;
         end else begin
           delta_q <= delta;
+        end
+      end
+
+      always_ff @(posedge count_gclk[(index-FIRST)/2]) begin
+        if (rst) begin
+          count_q <= '0;
+        end else begin
           count_q <= count_next;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          zero <= 1'b1;
+        end else begin
           zero <= count_next == '0;
         end
       end

@@ -5,6 +5,7 @@ module cru_shadow_map
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         upd_valid,
   input  logic [5:0]   upd_dst_valid,
   input  logic [29:0]  upd_dst_arch,
@@ -14,8 +15,9 @@ module cru_shadow_map
   output logic [287:0] map_q
 );
 
-
-  logic [287:0] map_next;
+  logic [287:0]         map_next;
+  logic [ARCH_REGS-1:0] entry_write;
+  logic [ARCH_REGS-1:0] entry_gclk;
 
   // apply the bundle in slot order
   always_comb begin
@@ -29,16 +31,33 @@ module cru_shadow_map
     end
   end
 
-  // hold the map
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int entry = 0; entry < ARCH_REGS; entry++) begin
-        map_q[TAG_W*entry +: TAG_W] <= TAG_W'(entry);
+  // find the entries that the bundle writes
+  always_comb begin
+    for (int entry = 0; entry < ARCH_REGS; entry++) begin
+      entry_write[entry] = 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        entry_write[entry] |= upd_dst_valid[slot] && upd_dst_arch[ARCH_W*slot +: ARCH_W] == ARCH_W'(entry);
       end
-    end else if (restore_valid) begin
-      map_q <= restore_map;
-    end else if (upd_valid) begin
-      map_q <= map_next;
+    end
+  end
+
+  // hold each entry on its own gated clock
+  for (genvar entry = 0; entry < ARCH_REGS; entry++) begin : g_entry
+    cru_clock_gate entry_gate (
+      .clk     (clk),
+      .en      (rst | restore_valid | (upd_valid & entry_write[entry])),
+      .test_en (scan_en),
+      .gclk    (entry_gclk[entry])
+    );
+
+    always_ff @(posedge entry_gclk[entry]) begin
+      if (rst) begin
+        map_q[TAG_W*entry +: TAG_W] <= TAG_W'(entry);
+      end else if (restore_valid) begin
+        map_q[TAG_W*entry +: TAG_W] <= restore_map[TAG_W*entry +: TAG_W];
+      end else if (upd_valid) begin
+        map_q[TAG_W*entry +: TAG_W] <= map_next[TAG_W*entry +: TAG_W];
+      end
     end
   end
 
