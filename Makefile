@@ -161,6 +161,11 @@ check-flow: $(11_eco_STAMP)
 	python3 scripts/check_flow.py $(FLOW_DIR)/11_eco.log $(FLOW_DIR)/reports/eco_drc.rpt $(FLOW_DIR)/reports/eco_limits.rpt
 
 # The routed layout check on a clean case and on one with a pin over its slew limit
+.PHONY: worst-endpoints-cases
+worst-endpoints-cases:
+	python3 scripts/worst_endpoints.py tests/cases/worst_endpoints/good --modes func
+	! python3 scripts/worst_endpoints.py tests/cases/worst_endpoints/bad --modes func
+
 .PHONY: power-classes-cases
 power-classes-cases:
 	tests/cases/power_classes/run.sh
@@ -178,7 +183,7 @@ build-link:
 	@test -e build || ln -s $(CACHE) build
 
 # Continuous integration: function checks, the flow at full size through routing, equivalence, early sign-off, floorplan rules
-ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases
+ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases worst-endpoints-cases
 	$(SIGNOFF_CMD) run signoff/cru.toml --only lock,design,bench,mutants --out build/signoff/ci -j 4
 	scripts/bench.sh verilator 192
 	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"
@@ -196,7 +201,7 @@ SIGNOFF_FLAGS ?= --record
 signoff: build-link macro-views final
 	@status=0; \
 	$(SIGNOFF_CMD) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks views views-check views-arcs || status=1; \
+	$(MAKE) -k checks power-classes worst-endpoints views views-check views-arcs || status=1; \
 	exit $$status
 
 include scripts/checks.mk

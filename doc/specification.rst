@@ -210,6 +210,13 @@ at rename are never undone by a squash, because the scheduler drains the
 readers of each squashed instruction on the read pipe. The core keeps each
 count between 0 and 63, and the testbench treats an underflow as an error.
 
+Most counters see no tag in a given cycle, so their clocks are gated. The
+deltas of the counters in one row of eight share a gate, which is enabled
+while one of the row's predecoded tags is valid or one of its deltas is not
+zero. The counts of a pair of counters share a gate, which is enabled while
+either delta is not zero. The zero flags stay on the free clock. Each enable
+is low only where the register's next value equals its present one.
+
 Reclamation
 ~~~~~~~~~~~
 
@@ -633,7 +640,11 @@ into the macros are short (the write registers sit in the channels, and the
 lookup hash sits beside the estimator) and can afford it.
 
 Clock gates sit at the head of register groups that share an enable
-(accumulators, pending counts, pipeline stages gated by valid). The registers
+(accumulators, pending counts, pipeline stages gated by valid). From release
+1.1 the reader counters, the ring's pending counts and older totals (one gate
+per ID) and the shadow map (one gate per entry) are gated too, 304 gates more,
+so that about 9,000 of the 11,128 registers are clocked only when they can
+change. The registers
 that capture or launch at the ports must sit near the mean clock arrival,
 because the port budgets count from it.
 
@@ -758,3 +769,34 @@ and the 27 ps setup uncertainty.
    * - throughput in the workload run
      - 6 instructions, 12 reads, 8 completions a cycle
      - the same, with no stall of the unit's own
+
+Release 1.1 targets
+-------------------
+
+Release 1.1 keeps release 1.0.1's ports, outline, modes, constraints and
+behaviour, and takes out power and cell area that serve no function. Its
+targets come on top of every limit above, which still holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - release 1.0.1
+     - release 1.1 limit
+   * - power at TT in the workload run, with the macro power above
+     - 56.5 mW
+     - 51.5 mW
+   * - of it, logic and clock power
+     - 33.1 mW
+     - 28.1 mW (15% less)
+   * - cell area
+     - 13,576 um2
+     - 12,900 um2 (5% less)
+   * - placed and routed instances without fill and taps
+     - 114,320
+     - 100,000
+
+Power and cell area are measured by sign-off on the routed layout, and the
+instance count by the project's utilization script.
+

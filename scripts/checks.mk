@@ -54,6 +54,11 @@ power-classes:
 	$(call run_check,python3 scripts/power_classes.py --table $(SIGNOFF_POWER)/instances.tsv --netlist $(FINAL_NETLIST) \
 	    --activity build/signoff/cru/activity/activity.tcl,power_classes)
 
+# Ten worst setup endpoints at SS and hold endpoints at FF of each mode, from sign-off's timing tables
+.PHONY: worst-endpoints
+worst-endpoints:
+	$(call run_check,python3 scripts/worst_endpoints.py build/signoff/cru/timing,worst_endpoints)
+
 # Report of the port paths: the registers that each port reaches, the logic between and how far they sit from the pin
 .PHONY: port-paths
 port-paths: $(11_eco_STAMP)

@@ -62,3 +62,12 @@ reason = "the layout swaps every flop for its scan twin and stitches the 12 chai
 # (make bench), not as an [[extra_bench]]: the mutant step elaborates the RTL
 # once at its default size and ignores an extra bench's defines, so that bench
 # fails there with no mutant on.
+
+# Release 1.1 targets of the specification: power and cell area below release 1.0.1's
+[[goal]]
+figure = "power_mw"
+max = 51.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12900
