@@ -21,6 +21,9 @@ SIGNOFF_CMD := signoff
 # Equivalence of the final netlist with the RTL: eqcheck, through the synthesized netlist
 EQUIV_CMD := tools/equiv.sh
 
+# Equivalence of the synthesized netlist with a release's RTL: eqcheck
+EQUIV_RELEASE_CMD := tools/equiv_release.sh
+
 # Layout options of laypnr's own, which the layout scripts take from the environment:
 # - SETUP_REPAIR_ARGS: setup repair changes only cells of failing paths; its default resizes and buffers the whole
 #   netlist anew (26,800 buffers behind the clock tree, for 9 failing endpoints).
