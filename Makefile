@@ -92,6 +92,12 @@ $(SYNTH_STAMP): | $(SYNTH_DIR)
 equiv: $(11_eco_STAMP)
 	@$(EQUIV_CMD) $(SYNTH_DIR) $(FLOW_DIR)/cru_final.v $(EQUIV_DIR)
 
+# Equivalence of the synthesized netlist with release 1.0.1's RTL
+EQUIV_RELEASE ?= df09a55
+.PHONY: equiv-release
+equiv-release: $(SYNTH_STAMP)
+	@$(EQUIV_RELEASE_CMD) $(EQUIV_RELEASE) $(SYNTH_DIR) build/equiv_release
+
 # Picture of the placed layout
 image: runs/cru_place.png
 runs/cru_place.png: $(7_place_STAMP)
