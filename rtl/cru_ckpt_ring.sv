@@ -370,23 +370,29 @@ module cru_ckpt_ring
       .gclk    (pending_gclk[id])
     );
 
+    logic [PENDING_W-1:0] pending_added_q;
+    logic [PENDING_W-1:0] pending_completed_q;
+
     always_ff @(posedge pending_gclk[id]) begin
       if (rst) begin
-        added_q[id] <= '0;
-        completed_q[id] <= '0;
+        pending_added_q <= '0;
+        pending_completed_q <= '0;
       end else if (recover && CKPT_W'(id) == recover_id) begin
-        added_q[id] <= '0;
-        completed_q[id] <= '0;
+        pending_added_q <= '0;
+        pending_completed_q <= '0;
       end else if (open_now && CKPT_W'(id) == new_id) begin
-        added_q[id] <= PENDING_W'(instr_new);
-        completed_q[id] <= '0;
+        pending_added_q <= PENDING_W'(instr_new);
+        pending_completed_q <= '0;
       end else begin
         if (CKPT_W'(id) == open_q) begin
-          added_q[id] <= open_added_next;
+          pending_added_q <= open_added_next;
         end
-        completed_q[id] <= completed_q[id] + PENDING_W'(done_count[id]);
+        pending_completed_q <= pending_completed_q + PENDING_W'(done_count[id]);
       end
     end
+
+    assign added_q[id] = pending_added_q;
+    assign completed_q[id] = pending_completed_q;
   end
 
   // qualify unprotected resolves
@@ -440,17 +446,21 @@ module cru_ckpt_ring
       .gclk    (older_gclk[id])
     );
 
+    logic [UNPROTECTED_W-1:0] older_q;
+
     always_ff @(posedge older_gclk[id]) begin
       if (rst) begin
-        older_total_q[id] <= '0;
+        older_q <= '0;
       end else if (open_now && CKPT_W'(id) == new_id) begin
-        older_total_q[id] <= total_base;
+        older_q <= total_base;
       end else begin
-        older_total_q[id] <= older_total_q[id]
-                             - UNPROTECTED_W'(resolve_drop[0] && resolve_age[0] < age[id])
-                             - UNPROTECTED_W'(resolve_drop[1] && resolve_age[1] < age[id]);
+        older_q <= older_q
+                 - UNPROTECTED_W'(resolve_drop[0] && resolve_age[0] < age[id])
+                 - UNPROTECTED_W'(resolve_drop[1] && resolve_age[1] < age[id]);
       end
     end
+
+    assign older_total_q[id] = older_q;
   end
 
   // compare the total before the decision adds arrive

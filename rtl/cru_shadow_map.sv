@@ -41,24 +41,29 @@ module cru_shadow_map
     end
   end
 
-  // hold each entry on its own gated clock
+  // Hold each entry on its own gated clock. The enable leaves out the bundle's valid, which only narrows it, to
+  // keep the decision's kill path off the gates.
   for (genvar entry = 0; entry < ARCH_REGS; entry++) begin : g_entry
+    logic [TAG_W-1:0] entry_q;
+
     cru_clock_gate entry_gate (
       .clk     (clk),
-      .en      (rst | restore_valid | (upd_valid & entry_write[entry])),
+      .en      (rst | restore_valid | entry_write[entry]),
       .test_en (scan_en),
       .gclk    (entry_gclk[entry])
     );
 
     always_ff @(posedge entry_gclk[entry]) begin
       if (rst) begin
-        map_q[TAG_W*entry +: TAG_W] <= TAG_W'(entry);
+        entry_q <= TAG_W'(entry);
       end else if (restore_valid) begin
-        map_q[TAG_W*entry +: TAG_W] <= restore_map[TAG_W*entry +: TAG_W];
+        entry_q <= restore_map[TAG_W*entry +: TAG_W];
       end else if (upd_valid) begin
-        map_q[TAG_W*entry +: TAG_W] <= map_next[TAG_W*entry +: TAG_W];
+        entry_q <= map_next[TAG_W*entry +: TAG_W];
       end
     end
+
+    assign map_q[TAG_W*entry +: TAG_W] = entry_q;
   end
 
 endmodule
