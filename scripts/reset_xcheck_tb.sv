@@ -7,6 +7,8 @@ module reset_xcheck_tb;
   localparam int RESET_CYCLES = 4;
   localparam int CYCLES = 400;
   localparam int BRANCHES = 4;
+  localparam int FREES = `CRU_PHYS_REGS - 32;
+  localparam int WARM_CYCLES = 24;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n;
@@ -124,7 +126,32 @@ module reset_xcheck_tb;
      ren_dst_new, ren_dst_old, ren_src_valid, ren_src_tag, ren_csr, sch_read_valid, sch_read_tag,
      sch_done_valid, sch_done_ckpt, sch_br_valid, sch_br_mispredict, sch_br_ckpt, sch_br_token,
      scan_en, scan_in} = '0;
-    $display("reset_xcheck: reset low for %0d cycles from an unknown state, every input low", RESET_CYCLES);
+
+    // Warm the reader counts first, with bundles whose sources read registers 40 to 51 and no reads that
+    // drain them, so that the reset below meets counts that are not zero and deltas that are
+    $display("reset_xcheck: reset, then %0d cycles of bundles reading registers 40 to 51", WARM_CYCLES);
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    ren_slot_valid = '1;
+    ren_src_valid = '1;
+    for (int source = 0; source < 12; source++) begin
+      ren_src_tag[9*source +: 9] = 9'(40 + source);
+    end
+    repeat (WARM_CYCLES) begin
+      @(posedge core_clk);
+      #0.1;
+      ren_valid = 1'b1;
+    end
+    ren_valid = 1'b0;
+    ren_slot_valid = '0;
+    ren_src_valid = '0;
+    ren_src_tag = '0;
+    repeat (8) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+
+    $display("reset_xcheck: reset low for %0d cycles, every input low", RESET_CYCLES);
     repeat (CYCLES) begin
       @(posedge core_clk);
       #0.1;
@@ -155,10 +182,10 @@ module reset_xcheck_tb;
         resolve_due = 1'b0;
       end
     end
-    $display("reset_xcheck: %0d cycles after reset, %0d verdicts, %0d restores, %0d registers freed",
-             CYCLES - RESET_CYCLES, verdicts, restores, frees);
+    $display("reset_xcheck: %0d cycles after reset, %0d verdicts, %0d restores, %0d registers freed of %0d",
+             CYCLES - RESET_CYCLES, verdicts, restores, frees, FREES);
     $display("reset_xcheck: %0d unknown values", errors);
-    if (errors > 0 || verdicts == 0 || restores == 0 || frees == 0)
+    if (errors > 0 || verdicts == 0 || restores == 0 || frees != FREES)
       $error("reset_xcheck: FAIL");
     else
       $display("reset_xcheck: no unknown output after reset");
