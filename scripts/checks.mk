@@ -34,9 +34,10 @@ clock-tree: $(11_eco_STAMP)
 	$(call run_check,CLOCK_TREE_DEF=$(ROUTED_DEF) CLOCK_TREE_WORK=$(CHECKS_DIR)/clock_tree \
 	    openroad -no_init -exit scripts/clock_tree.tcl,clock_tree)
 
-# Utilization on the floorplan and after routing
+# Utilization on the floorplan and after routing, and the routed instance count of release 1.1's limit
 utilization: $(5_scan_STAMP) $(11_eco_STAMP)
-	$(call run_check,python3 scripts/utilization.py --start $(SCAN_DEF) --final $(ROUTED_DEF) $(LEF_ARGS),utilization)
+	$(call run_check,python3 scripts/utilization.py --start $(SCAN_DEF) --final $(ROUTED_DEF) $(LEF_ARGS) \
+	    --max-instances 100000,utilization)
 
 # Scan shift through the 12 chains of the final netlist
 scan-shift: $(11_eco_STAMP)

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--target", type=float, default=60.0, help="starting utilization in percent")
     parser.add_argument("--tolerance", type=float, default=0.5, help="allowed distance from the target, in points")
+    parser.add_argument("--max-instances", type=int, help="most placed and routed cells, without fill, taps and macros")
     args = parser.parse_args()
 
     results = {}
@@ -97,10 +98,18 @@ def main():
     print(f"| floorplan (cells and macros) | {start:.1f}% | {args.target:g}% |")
     print(f"| routed (cells, taps and macros) | {final:.1f}% | none |")
     print()
+    limit = f"{args.max_instances:,}" if args.max_instances else "none"
+    print("| routed instances without fill, taps and macros | limit |")
+    print("| ---: | ---: |")
+    print(f"| {counts['cells']:,} | {limit} |")
+    print()
 
     failed = False
     if abs(start - args.target) > args.tolerance:
         say(f"starting utilization {start:.1f}% is more than {args.tolerance:g} points from {args.target:g}%")
+        failed = True
+    if args.max_instances and counts["cells"] > args.max_instances:
+        say(f"{counts['cells']:,} routed instances are more than {args.max_instances:,}")
         failed = True
     if results["start"][5]["cells"] == 0 or results["final"][5]["cells"] == 0:
         say("a layout has no standard cells")
