@@ -7,6 +7,22 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Give the SLVT flavour to the full adders whose outputs break the slew limit. The kit has FAx1 alone, so
+# repair could only buffer these outputs, even on nets of a micrometre or two.
+set max_data_slew 90
+set adders_swapped 0
+foreach inst [get_cells -hierarchical -filter "ref_name =~ FAx1_ASAP7_75t_*"] {
+    if {[get_property $inst ref_name] eq "FAx1_ASAP7_75t_SL"} continue
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[get_property $pin slew_max] > $max_data_slew} {
+            replace_cell $inst FAx1_ASAP7_75t_SL
+            incr adders_swapped
+            break
+        }
+    }
+}
+puts "place: $adders_swapped full adders over the slew limit given the SLVT flavour"
+
 # Repair slew and load on the scan enable's tree too, which case analysis holds in every mode and hides from the repair
 unset_case_analysis [get_ports scan_en]
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
