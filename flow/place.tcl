@@ -23,6 +23,21 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ FAx1_ASAP7_75t_*"] {
 }
 puts "place: $adders_swapped full adders over the slew limit given the SLVT flavour"
 
+# Size up the scan flops whose outputs break the slew limit. Repair does not size flops here, since the scan sizes
+# are kept from synthesis, and would buffer these outputs instead.
+set flops_sized 0
+foreach inst [get_cells -hierarchical -filter "ref_name == SDFHx1_ASAP7_75t_L"] {
+    set slew [get_property [get_pins -of_objects $inst -filter "lib_pin_name == QN"] slew_max]
+    if {$slew > 1.5 * $max_data_slew} {
+        replace_cell $inst SDFHx3_ASAP7_75t_L
+        incr flops_sized
+    } elseif {$slew > $max_data_slew} {
+        replace_cell $inst SDFHx2_ASAP7_75t_L
+        incr flops_sized
+    }
+}
+puts "place: $flops_sized scan flops over the slew limit sized up"
+
 # Repair slew and load on the scan enable's tree too, which case analysis holds in every mode and hides from the repair
 unset_case_analysis [get_ports scan_en]
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
