@@ -282,9 +282,9 @@ Results
 
 In runs H and K the clock-tree stage misses setup at the enables of the
 ``capture_gate`` clock gate and one of its copies (``capture_gate.gate_153``
-at -74.2 ps before repair). A gate copy is clocked beside its region's tap, ahead of
-the registers it feeds, so its enable has less time than a register's D
-pin. Repair at that stage changes only the cells of failing paths and did
+at -74.2 ps before repair in run H, -62.7 ps in run K). A gate copy is
+clocked beside its region's tap, ahead of the registers it feeds, so its
+enable has less time than a register's D pin. Repair at that stage changes only the cells of failing paths and did
 not close it. Global routing repair did, in run H in 53 resizes (-101.4 ps
 to +14.8 ps). Routed power is 66.4 mW in run K, 67.1 mW in run H and
 67.6 mW in run G. Split into sequential, combinational and clock power,
@@ -367,6 +367,14 @@ What else was tried
   size the flops for slew. Setup repair's sizing pass ended at -90.3 ps
   instead of -56.8 ps and inserted 11,354 buffers. Only placement was run.
   Sizing the flops by hand (run K) replaced it.
+* Power recovery at placement (``repair_timing -recover_power 100
+  -setup_margin 25`` after setup repair), on run K's global placement, as a
+  placement stage alone. It resized 10,084 cells, 6,916 of them to another
+  threshold, and took SLVT from 10.9% to 8.1%. Setup rose from +38.8 ps to
+  +40.7 ps, cell area from 12,767 um2 to 12,773 um2, and the placement
+  estimate of logic and clock power fell from 44.1 mW to 43.9 mW, almost
+  all of it leakage. That is too little to change the flow for, and its
+  effect on hold cells was not measured.
 * Power recovery in the routed repair's first round, with a 12 ps setup
   margin, on run H's routed layout. It resized 10,804 cells for 0.9% of cell
   area and 14.2 ps of setup slack, but left one end at -1.0 ps, and the
@@ -381,7 +389,7 @@ What failed or went unchecked
   9,614 slew buffers in run H, 1,166 are driven by ``SDFHx1`` outputs, 938
   by SLVT adders on long nets, 1,169 by LVT and RVT adders under the swap's
   threshold and 2,142 by other slew buffers.
-* ``make utilization`` fails on both runs at the floorplan: the gated
+* ``make utilization`` fails on runs G and K at the floorplan: the gated
   netlist starts at 60.7%, against 60% within half a point. That figure
   comes from synthesis, not from layout.
 * Hold cells were not studied beyond their endpoints. In run G, 1,070 of the
@@ -393,7 +401,7 @@ What failed or went unchecked
   whose clocks read 140 ps at launch and 176 ps at capture once the grade's
   early and late derates are applied. Where the hold cells go in detail,
   and whether a shallower tree would spare some, was not checked.
-* Power recovery at placement and at global routing and a smaller hold
-  margin were not tried. Each adder swap and flop sizing costs hold cells
-  (541 and 102), because faster cells also speed up the short paths.
+* Power recovery at global routing and a smaller hold margin were not
+  tried. The adder swap and the flop sizing cost 541 and 102 hold cells,
+  because faster cells also speed up the short paths.
 * Sign-off was not run. Equivalence was not run on any of the layouts.
