@@ -341,10 +341,24 @@ Run K against the targets
      - FAIL (floorplan 60.7%)
      - FAIL (floorplan 60.7%)
      - floorplan within 0.5 points of 60%
+   * - ``make clock-tree``, insertion at SS
+     - not finished
+     - 273.7 ps, PASS
+     - at most 380 ps
+   * - ``make clock-tree``, port-path registers from the mean arrival at SS
+     - not finished
+     - 25.3 ps
+     - within 30 ps
    * - ``make scan-shift``
      - not run
      - PASS, 12 chains of 927 or 928 flops, 0 wrong bits
      - PASS
+
+Across all 11,128 flops, ``make clock-tree`` reads an insertion spread
+(maximum less minimum) of 40.3 ps at SS, 30.4 ps at TT and 25.4 ps at FF.
+The check bounds only the registers on port paths, and those pass. The
+spread over the whole tree at SS is wider than the tree builder's 30 ps
+bound, and that was not looked into.
 
 What else was tried
 -------------------
