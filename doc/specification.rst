@@ -114,9 +114,9 @@ belong to a checkpoint are kept for all 32 IDs.
      - 6
      - 0
    * - reader counters
-     - delta and zero flag, per physical register
-     - 5 and 1
-     - 0 and 1
+     - delta, per physical register
+     - 5
+     - 0
    * - reclamation
      - free-pending bit, per physical register
      - 1
@@ -200,22 +200,24 @@ split into three stages.
      - Each counter matches the 24 tags, counts up to 12 increments and 12
        decrements, and registers their difference as a 5-bit signed delta.
    * - 3
-     - The delta is added to the count, and the zero flag of the new count is
-       registered beside it.
+     - The delta is added to the count.
    * - 4
-     - The picker sees the zero flag.
+     - The picker sees the zero flag, decoded from the count.
 
-The loop that remains in cycle 3 is a 6-bit add and a zero detect. Increments
-at rename are never undone by a squash, because the scheduler drains the
-readers of each squashed instruction on the read pipe. The core keeps each
+The loop that remains in cycle 3 is a 6-bit add. Up to release 1.0.1 the zero
+flag was registered beside the count. It always equals a zero detect of the
+count, so from release 1.1 it is decoded from the count in cycle 4, which
+saves 328 registers on the free clock. Increments at rename are never undone
+by a squash, because the scheduler drains the readers of each squashed
+instruction on the read pipe. The core keeps each
 count between 0 and 63, and the testbench treats an underflow as an error.
 
 Most counters see no tag in a given cycle, so their clocks are gated. The
 deltas of the counters in one row of eight share a gate, which is enabled
 while one of the row's predecoded tags is valid or one of its deltas is not
 zero. The counts of a pair of counters share a gate, which is enabled while
-either delta is not zero. The zero flags stay on the free clock. Each enable
-is low only where the register's next value equals its present one.
+either delta is not zero. Each enable is low only where the register's next
+value equals its present one.
 
 Reclamation
 ~~~~~~~~~~~

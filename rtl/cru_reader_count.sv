@@ -168,7 +168,6 @@ module cru_reader_count
       logic [4:0]       delta_q;
       logic [5:0]       count_q;
       logic [5:0]       count_next;
-      logic             zero;
 
       // match tags to this register
       always_comb begin
@@ -202,15 +201,7 @@ module cru_reader_count
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          zero <= 1'b1;
-        end else begin
-          zero <= count_next == '0;
-        end
-      end
-
-      assign zero_q[index] = zero;
+      assign zero_q[index] = count_q == '0;
     end
   end
 
