@@ -255,3 +255,69 @@ there the test checks the ports alone: every register returned exactly once.
        loosens it is equivalent.
      - ``+test=reclaim`` (tags P, P+1 and 511 on valid source, read and
        drain lanes)
+
+Clock gating review of release 1.1
+----------------------------------
+
+Release 1.1 moves 4,824 registers of the reader counters, the checkpoint
+ring and the shadow map onto 304 new clock gates. A reviewer who had only
+this specification and the RTL change worked the cases below through it,
+cycle by cycle, ran the ungated and gated modules side by side in simulation
+from random inputs (2.7 million cycles over 10 seeds, with resets and scan
+shifts), and proved each gated module equal to its ungated form with each
+gated clock rewritten as an enable. The reviewer could show no failing case.
+Each enable term was removed once, and each removal failed in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - why it holds
+     - covered by
+   * - a missed enable term
+     - Every way in which a gated register's next value can differ from its
+       present one raises its enable, the synchronous reset included.
+     - ``make equiv-release`` (run 17)
+   * - gating while scan shifts, and the capture after it
+     - The gate's test enable keeps every gated clock running while
+       ``scan_en`` is high. Since an enable is low only where the next value
+       equals the present one for any state, the capture after a shift is
+       the same as without gates.
+     - ``make scan-shift`` on the routed netlist
+   * - the first cycle after reset
+     - Every enable includes the registered reset, so each gated register is
+       clocked through reset. The deltas then hold zero and keep the count
+       gates off until a tag arrives.
+     - ``make reset-xcheck``, which also resets a second time with counts held
+   * - a recovery in the same cycle as an update
+     - A recovery opens every pending-count gate and a restore opens every
+       map entry gate. The register logic keeps its priorities (a clear wins
+       over a completion, a restore over an update).
+     - ``+test=recovery``, ``+test=stress``
+   * - an open and a completion to the same ID, ID wrap-around
+     - The new ID's gate is open whenever a bundle is in the decision stage.
+       The enable and the register logic use the same 5-bit next ID.
+     - ``+test=stress``
+   * - a reader-count row shared by two regions
+     - Each region gates its own part of the row from its own tag copies.
+     - ``+test=reclaim``
+
+The reviewer's remarks, and what was done with them:
+
+* The pending-count and map enables took the recovery through the
+  decision's kill. The map enable now leaves out the bundle's valid. The
+  pending-count enable keeps the recovery, which is a short path from the
+  resolve pins.
+* The reset and the scan enable now reach about 470 more gate enables, and
+  both are timed to the gate's earlier clock. Sign-off times both.
+* The gates' latches have no reset, so every enable must keep the registered
+  reset. A mutant that inverts it survived the testbench, which resets only
+  from power-up; the reset check now resets a second time with counts held,
+  which kills it.
+* The regional tag copies are not reset and reach the row gates' enables
+  through the predecoded rows. The valid bits mask them in the RTL, and
+  sign-off's gate-level simulation shows no unknown output.
+* The gated registers were array elements written from 32 clocked blocks,
+  which lint reports as multiple drivers. Each block now holds its own
+  register.
