@@ -317,7 +317,8 @@ The reviewer's remarks, and what was done with them:
   which kills it.
 * The regional tag copies are not reset and reach the row gates' enables
   through the predecoded rows. The valid bits mask them in the RTL, and
-  sign-off's gate-level simulation shows no unknown output.
+  sign-off's gate-level simulation of the final netlist checks the outputs
+  for unknown values (record 18).
 * The gated registers were array elements written from 32 clocked blocks,
   which lint reports as multiple drivers. Each block now holds its own
   register.
