@@ -125,3 +125,39 @@ named in the first column.
      - 0
      - 0
      - 13,576
+   * - 14_openroad_options
+     - 328
+     - routed and repaired (1.0.1 netlist, byte-identical DEF)
+     - +22.5 (flow)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - 0
+     - 13,576
+   * - 15_repair_margin
+     - 328
+     - routed and repaired (1.0.1 netlist, run B)
+     - +29.4 (flow)
+     - 0
+     - +6.7 (flow)
+     - 0
+     - 0
+     - 13,058
+   * - 16_gated_layout
+     - 328
+     - routed and repaired (gated netlist, run K)
+     - +29.0 (flow)
+     - 0
+     - +8.3 (flow)
+     - 0
+     - 0
+     - 13,260
+   * - 17_clock_gating
+     - 328
+     - sign-off power, bench, mutants and RTL checks on the gated netlist
+     - +27.3 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 13,401
