@@ -167,6 +167,10 @@ check-flow: $(11_eco_STAMP)
 	python3 scripts/check_flow.py $(FLOW_DIR)/11_eco.log $(FLOW_DIR)/reports/eco_drc.rpt $(FLOW_DIR)/reports/eco_limits.rpt
 
 # The routed layout check on a clean case and on one with a pin over its slew limit
+.PHONY: zero-flag-proof-cases
+zero-flag-proof-cases:
+	! scripts/zero_flag_proof.sh --mutant build/checks/zero_flag_mutant
+
 .PHONY: worst-endpoints-cases
 worst-endpoints-cases:
 	python3 scripts/worst_endpoints.py tests/cases/worst_endpoints/good --modes func
@@ -189,7 +193,7 @@ build-link:
 	@test -e build || ln -s $(CACHE) build
 
 # Continuous integration: function checks, the flow at full size through routing, equivalence, early sign-off, floorplan rules
-ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases worst-endpoints-cases
+ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases worst-endpoints-cases zero-flag-proof-cases
 	$(SIGNOFF_CMD) run signoff/cru.toml --only lock,design,bench,mutants --out build/signoff/ci -j 4
 	scripts/bench.sh verilator 192
 	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"

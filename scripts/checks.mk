@@ -17,8 +17,8 @@ MACRO_MODELS := $(addprefix --macro-model ,$(wildcard macros/*.v))
 # Keep what each check prints in the checks folder
 run_check = @mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).txt
 
-.PHONY: checks clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck
-checks: clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck
+.PHONY: checks clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck zero-flag-proof
+checks: clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck zero-flag-proof
 
 # Clock wire by layer, with non-leaf wire below M5 limited to pin access
 clock-layers: $(11_eco_STAMP)
@@ -59,6 +59,11 @@ power-classes:
 .PHONY: worst-endpoints
 worst-endpoints:
 	$(call run_check,python3 scripts/worst_endpoints.py build/signoff/cru/timing,worst_endpoints)
+
+# Proof by induction that the decoded zero flags equal the registered ones of the gated counters before them
+.PHONY: zero-flag-proof
+zero-flag-proof:
+	$(call run_check,scripts/zero_flag_proof.sh $(CHECKS_DIR)/zero_flag_proof,zero_flag_proof)
 
 # Report of the port paths: the registers that each port reaches, the logic between and how far they sit from the pin
 .PHONY: port-paths

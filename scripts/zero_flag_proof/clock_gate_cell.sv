@@ -1,0 +1,22 @@
+// Clock gate cell for the proof
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Hold the enable while the clock is high, as the kit's cell does, so that an enable
+  // which changes after the rising edge cannot cut or add a pulse.
+  always_latch begin
+    if (!CLK) begin
+      enable_latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
