@@ -166,11 +166,13 @@ Clock
 ``core_clk`` is the only clock, in both modes. Inside the block a trunk on M5
 to M7 carries it from the south pin up the middle to a central point, and an
 H-tree on M5 to M7 spreads it to regions whose leaf trees reach the
-registers. The macros take their clock about 20 ps ahead of the flops' mean,
-which needs nothing from you. Clock nets inside the block are held to 60 ps of
-transition at SS, and the pin must be driven with a slope inside that limit.
-The figures below are on the routed parasitics of run 11 (``make
-clock-tree``), without derates and, in the second column, with the
+registers. Clock gates at the head of register groups stop the clock of
+9,055 of the 10,800 flops while their group cannot change. The macros take
+their clock about 11 ps ahead of the flops' mean, which needs nothing from
+you. Clock nets inside the block are held to 60 ps of transition at SS, and
+the pin must be driven with a slope inside that limit. The figures below are
+on the routed parasitics of release 1.1's layout (``make clock-tree``,
+record 18), without derates and, in the second column, with the
 constraints' derates.
 
 .. list-table::
@@ -183,20 +185,25 @@ constraints' derates.
      - flop skew
      - macro mean
    * - SS
-     - 246.3 / 258.2 / 272.0 ps
-     - 285.3 / 300.7 ps
-     - 25.6 ps
-     - 234.7 ps
+     - 232.0 / 248.1 / 267.5 ps
+     - 274.0 / 295.0 ps
+     - 35.5 ps
+     - 237.0 ps
    * - TT
-     - 185.3 / 194.2 / 203.1 ps
-     - 203.9 / 213.2 ps
-     - 17.8 ps
-     - 177.2 ps
+     - 173.6 / 186.4 / 201.7 ps
+     - 195.7 / 211.8 ps
+     - 28.1 ps
+     - 179.3 ps
    * - FF
-     - 149.7 / 157.7 / 164.7 ps
-     - 173.8 / 181.4 ps
-     - 15.0 ps
-     - 144.3 ps
+     - 140.6 / 151.4 / 165.0 ps
+     - 166.7 / 181.4 ps
+     - 24.4 ps
+     - 146.2 ps
+
+The skew across all flops is wider than in release 1.0.1 (25.6 ps at SS),
+and its cause was not traced. The registers on port paths,
+which the port budgets count from, stay within 14.9 ps of their mean arrival
+at SS.
 
 The specification caps the insertion at 380 ps at SS. Balance the core's
 other units to the mean insertion of this table at each corner.
@@ -204,7 +211,7 @@ other units to the mean insertion of this table at each corner.
 Hold margin
 -----------
 
-The block meets hold at FF with 10.5 ps to spare in both modes (run 11,
+The block meets hold at FF with 7.8 ps to spare in both modes (record 18,
 sign-off timer, with the grade's 1.113 derate on clock cells and 8 ps of
 uncertainty). Keep a margin of your own at the top as well. Timed flat, with
 the chip's wires and clock around it, hold inside a block of this kind was 4
@@ -291,15 +298,16 @@ Power
 Connect the chip grid to the VDD and VSS pins on M9, across the whole block.
 The block holds its static drop to at most 2% per rail, measured from those
 pins. The drop analysis uses the specification's macro power, 2.0 mW per
-128x64, 0.8 mW per 32x46 and 3.0 mW per 64x256 macro (20.4 mW for the 15
+128x64, 0.8 mW per 32x46 and 3.0 mW per 64x256 macro (23.4 mW for the 15
 macros), and not the placeholder power in the kit's SRAM views, which sign-off
 reads through copies without it. The drop of the chip grid down to the pins
 adds to that figure, so the chip's own budget must leave room for it.
 
 Power at TT with the activity of the testbench's workload run, on the
-routed parasitics (run 11, sign-off's power step), is below. The macros'
-figures are the specification's, and the cells' figures leave out glitches,
-because the activity comes from a simulation without cell delays.
+routed parasitics of release 1.1's layout (sign-off's power step, split by
+``scripts/power_classes.py``, record 18), is below. The macros' figures are
+the specification's, and the cells' figures leave out glitches, because the
+activity comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
@@ -309,24 +317,23 @@ because the activity comes from a simulation without cell delays.
      - instances
      - power
    * - flops
-     - 11,128
-     - 15.3 mW
-   * - logic, with the repair buffers
-     - 99,619
-     - 10.4 mW
-   * - clock tree and clock gates
-     - 528
-     - 7.1 mW
+     - 10,800
+     - 9.9 mW
+   * - clock tree buffers and clock gates
+     - 942
+     - 6.1 mW
+   * - logic, with the repair buffers and port buffers
+     - 86,323
+     - 10.7 mW
    * - hold cells
-     - 3,045
-     - 0.3 mW
-   * - SRAM macros (specification)
+     - 4,835
+     - 0.5 mW
+   * - SRAM macros (specification, and the nets they drive)
      - 15
-     - 20.4 mW
+     - 23.5 mW
    * - all
-     - 114,335
-     - 53.5 mW, of which 0.14 mW leakage
-
+     - 102,915
+     - 50.6 mW, of which 0.26 mW leakage
 
 What rests on typical-only views
 --------------------------------

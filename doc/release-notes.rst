@@ -1,6 +1,66 @@
 Buncrana-CRU release notes
 ==========================
 
+Version 1.1
+-----------
+
+Version 1.1 is the commit whose subject is "Release Buncrana-CRU 1.1". It
+takes power and cell area out of release 1.0.1 with no change at the ports:
+the same behaviour, pins, outline, modes and constraints. Its figures come
+from ``make signoff`` on a clean checkout with an empty build folder (record
+18). Power at TT in the workload run fell from 56.5 to 50.6 mW, logic and
+clock power from 33.1 to 27.2 mW, the placed and routed instances from
+114,320 to 102,900 and the cell area from 13,576 to 13,087 um2. The power
+limit of release 1.1 (51.5 mW) is met. Its cell area (12,900 um2) and
+instance (100,000) limits are not, and the cell area goal stands in
+``signoff/pending`` with its figure, cause and the attempts behind it.
+
+What changed since 1.0.1, with the reason for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - Clock gates on the reader deltas (by row) and counts (by pair), on
+       the ring's pending counts and older totals (by ID) and on the shadow
+       map (by entry): 304 gates, 4,824 flops
+     - these flops drew 6.8 mW of clock-pin power every cycle while they
+       rarely change (record 17, from the power class report of 1.0.1)
+   * - Each reader count's zero flag decoded from the count
+     - it always equals the count's zero detect; 328 free-clock flops and
+       0.47 mW less, and the starting utilization of the fixed outline back
+       to 60.1% (record 17)
+   * - Placement repair by sizing, threshold swaps and unbuffering, and
+       half-density channels between facing macros in global placement
+     - the plain repair inserted 21,600 buffers to hold 44 ps of margin that
+       later stages use only 15 to 20 ps of; the channels routed clean only
+       when thinned (record 15)
+   * - Full adders at SLVT and scan flops sized up before the first slew
+       repair
+     - the kit's one adder and the scan flops, which synthesis may not size,
+       left 2,300 more slew buffers (record 16)
+   * - The outline held at release 1.0's 516 rows of 3,885 sites
+     - it was sized from the cell area, which the gates changed; the
+       outline is part of the interface
+   * - The layout scripts keep to OpenROAD's commands and options; the
+       router's own options come from ``tools/tools.mk``
+     - review finding; release 1.0.1 rebuilds byte for byte (record 14)
+   * - Power class report, worst endpoints of a sign-off run, equivalence
+       with release 1.0.1's RTL, the zero-flag proof, and a second reset in
+       the reset check
+     - to measure the power, name the worst paths, and show that no
+       register value changed (records 17 and 18)
+   * - Release 1.1 targets in the specification and as goals
+     - the targets of this release
+
+To rebuild release 1.0.1, check out its commit (subject "Release
+Buncrana-CRU 1.0.1") in a clone of its own and run ``make signoff`` there
+with an empty build folder: its RTL, flow and tool options are all in that
+commit, and the routed and repaired DEF it builds has MD5
+06fe7425a891be1ef79a84864dcd2805 (records 12 and 14).
+
 Version 1.0.1
 -------------
 
