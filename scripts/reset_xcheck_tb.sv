@@ -9,6 +9,7 @@ module reset_xcheck_tb;
   localparam int BRANCHES = 4;
   localparam int FREES = `CRU_PHYS_REGS - 32;
   localparam int WARM_CYCLES = 24;
+  localparam int WARM_FIRST = 180;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n;
@@ -63,6 +64,11 @@ module reset_xcheck_tb;
   int restores = 0;
   int frees = 0;
   int sent = 0;
+  int warm_errors = 0;
+  int warm_reads = 0;
+  int warm_freed = 0;
+  logic warming = 1'b0;
+  logic drained = 1'b0;
   logic transfers = 1'b0;
   logic resolve_due = 1'b0;
   logic resolved = 1'b0;
@@ -78,6 +84,20 @@ module reset_xcheck_tb;
   // Check the outputs just before each rising edge, from the first cycle with reset high on
   always @(negedge core_clk) begin
     transfers = ren_valid && ren_stall === 1'b0 && core_rst_n;
+    // Free none of the warm registers while its readers are counted, and each once after the drain
+    if (warming) begin
+      if (ren_valid && ren_stall === 1'b0) warm_reads++;
+      for (int lane = 0; lane < 6; lane++) begin
+        if (fr_valid[lane] === 1'b1 && fr_tag[9*lane +: 9] >= 9'(WARM_FIRST) && fr_tag[9*lane +: 9] < 9'(WARM_FIRST + 12)) begin
+          if (drained) begin
+            warm_freed++;
+          end else begin
+            $display("reset_xcheck: register %0d freed while its readers are counted", fr_tag[9*lane +: 9]);
+            warm_errors++;
+          end
+        end
+      end
+    end
     if (cycle >= RESET_CYCLES) begin
       if ($isunknown(ren_stall)) unknown("ren_stall");
       if ($isunknown(vd_valid)) unknown("vd_valid");
@@ -127,17 +147,45 @@ module reset_xcheck_tb;
      sch_done_valid, sch_done_ckpt, sch_br_valid, sch_br_mispredict, sch_br_ckpt, sch_br_token,
      scan_en, scan_in} = '0;
 
-    // Warm the reader counts first, with bundles whose sources read registers 40 to 51 and no reads that
-    // drain them, so that the reset below meets counts that are not zero and deltas that are
-    $display("reset_xcheck: reset, then %0d cycles of bundles reading registers 40 to 51", WARM_CYCLES);
+    // Warm the reader counts of twelve registers past 16 with bundles that read them, let the picker return
+    // every other register, then drain the reads and expect each warm register back once
+    $display("reset_xcheck: reset, then %0d cycles of bundles reading registers %0d to %0d, and their drain",
+             WARM_CYCLES, WARM_FIRST, WARM_FIRST + 11);
     repeat (RESET_CYCLES) @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
+    warming = 1'b1;
+    for (int source = 0; source < 12; source++) begin
+      ren_src_tag[9*source +: 9] = 9'(WARM_FIRST + source);
+      sch_read_tag[9*source +: 9] = 9'(WARM_FIRST + source);
+    end
     ren_slot_valid = '1;
     ren_src_valid = '1;
-    for (int source = 0; source < 12; source++) begin
-      ren_src_tag[9*source +: 9] = 9'(40 + source);
+    repeat (WARM_CYCLES) begin
+      @(posedge core_clk);
+      #0.1;
+      ren_valid = 1'b1;
     end
+    ren_valid = 1'b0;
+    repeat (60) @(posedge core_clk);
+    #0.1;
+    sch_read_valid = '1;
+    repeat (warm_reads) @(posedge core_clk);
+    #0.1;
+    sch_read_valid = '0;
+    drained = 1'b1;
+    repeat (20) @(posedge core_clk);
+    #0.1;
+    drained = 1'b0;
+    $display("reset_xcheck: %0d bundles read the warm registers, %0d of 12 returned after the drain", warm_reads,
+             warm_freed);
+    if (warm_reads < 17 || warm_freed != 12) begin
+      $display("reset_xcheck: the warm registers were not read past 16 or not returned once each");
+      warm_errors++;
+    end
+
+    // Warm them again and reset with their counts held, so that the reset below meets counts that are not zero
+    // and deltas that are
     repeat (WARM_CYCLES) begin
       @(posedge core_clk);
       #0.1;
@@ -147,9 +195,11 @@ module reset_xcheck_tb;
     ren_slot_valid = '0;
     ren_src_valid = '0;
     ren_src_tag = '0;
+    sch_read_tag = '0;
     repeat (8) @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b0;
+    warming = 1'b0;
 
     $display("reset_xcheck: reset low for %0d cycles, every input low", RESET_CYCLES);
     repeat (CYCLES) begin
@@ -184,8 +234,9 @@ module reset_xcheck_tb;
     end
     $display("reset_xcheck: %0d cycles after reset, %0d verdicts, %0d restores, %0d registers freed of %0d",
              CYCLES - RESET_CYCLES, verdicts, restores, frees, FREES);
+    $display("reset_xcheck: %0d errors on the warm registers", warm_errors);
     $display("reset_xcheck: %0d unknown values", errors);
-    if (errors > 0 || verdicts == 0 || restores == 0 || frees != FREES)
+    if (errors > 0 || warm_errors > 0 || verdicts == 0 || restores == 0 || frees != FREES)
       $error("reset_xcheck: FAIL");
     else
       $display("reset_xcheck: no unknown output after reset");
