@@ -65,6 +65,12 @@ worst-endpoints:
 zero-flag-proof:
 	$(call run_check,scripts/zero_flag_proof.sh $(CHECKS_DIR)/zero_flag_proof,zero_flag_proof)
 
+# Proof by induction that the ring and the map equal their forms before their registers moved into their
+# blocks (commit 02d8ea7). The map is proven; the ring's groups do not close within their time limit.
+.PHONY: module-equiv-proof
+module-equiv-proof:
+	$(call run_check,scripts/module_equiv_proof.sh $(CHECKS_DIR)/module_equiv_proof,module_equiv_proof)
+
 # Report of the port paths: the registers that each port reaches, the logic between and how far they sit from the pin
 .PHONY: port-paths
 port-paths: $(11_eco_STAMP)
