@@ -15,9 +15,10 @@ set estimator_west_offset 20.0
 set estimator_channel 10.0
 set vector_west_gap 20.0
 set vector_min_gap 10.0
-set vector_channel 12.0
+# Channels between facing banks, widened from 12 and 14 um so that placement at 85% density routes (run 19)
+set vector_channel 16.0
 set snapshot_east_offset 5.0
-set snapshot_channel 14.0
+set snapshot_channel 18.0
 
 # Pins and layers
 set pin_layers_horizontal {M4 M6}
@@ -30,7 +31,7 @@ set supply_pin_layer M9
 set tap_distance 25
 
 # Placement
-set place_density 0.70
+set place_density 0.85
 set placed_utilization_max 0.80
 set channel_width_max 15.0
 set channel_density 50
