@@ -361,20 +361,28 @@ ones that shape the core's design are these:
 Open items
 ----------
 
-Nothing is open at release 1.0.1: ``signoff/pending`` is empty, and the
-whole sign-off run of ``make signoff`` on a clean checkout ended in SIGNOFF
-PASS (record 12). ``signoff run --release``, on commit e072c44 with the
-record of the release layout, ended in SIGNOFF PASS with 29 checks passed
-(record 13).
+Nothing is open in ``signoff/pending``. Release 1.1 is in preparation: the
+layout that the Makefile builds (record 19) meets every release 1.1 limit in
+a sign-off run of the layout groups, and its whole sign-off has not run yet.
+The clock, hold and power figures in these notes are those of record 18's
+layout, of the same RTL, whose whole sign-off passed every check but the
+cell area goal. On record 19's layout the flop insertion at SS is 275.1 ps
+(mean 259.1 ps), hold at FF has 7.7 ps to spare and the power is 51.2 mW.
 
 Noted, and not open:
 
-* The region-filter mutant of review finding W2 is equivalent and survives
-  (29 of 30 mutants caught).
-* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 12)
+* Two mutants survive the locked testbench and are equivalent (the W2
+  region filter, and a tag copy's gate enabled in every cycle); two more
+  survive it and are killed by the project's reset check (28 of 30 and 18 of
+  20 caught, record 18).
+* The induction proof of the checkpoint ring against its form before its
+  registers moved into their blocks does not close (``make
+  module-equiv-proof``); the map's and the zero flags' proofs close.
+* The spread of flop insertion at SS is 35.5 ps (see Clock).
+* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 18)
   and leaves out the rules that stock blocks also break.
 * The output registers of ``vd_*`` and ``ren_stall`` sit up to 201 um from
   their pins (see Port budgets).
 * Paths through the SRAM macros, and the macros' power, rest on their
   typical-only views and the specification's macro power: sign-off notes
-  them as estimates (record 12).
+  them as estimates (record 18).

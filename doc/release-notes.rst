@@ -1,19 +1,21 @@
 Buncrana-CRU release notes
 ==========================
 
-Version 1.1
------------
+Version 1.1 (in preparation)
+----------------------------
 
-Version 1.1 is the commit whose subject is "Release Buncrana-CRU 1.1". It
-takes power and cell area out of release 1.0.1 with no change at the ports:
-the same behaviour, pins, outline, modes and constraints. Its figures come
-from ``make signoff`` on a clean checkout with an empty build folder (record
-18). Power at TT in the workload run fell from 56.5 to 50.6 mW, logic and
-clock power from 33.1 to 27.2 mW, the placed and routed instances from
-114,320 to 102,900 and the cell area from 13,576 to 13,087 um2. The power
-limit of release 1.1 (51.5 mW) is met. Its cell area (12,900 um2) and
-instance (100,000) limits are not, and the cell area goal stands in
-``signoff/pending`` with its figure, cause and the attempts behind it.
+Version 1.1 takes power and cell area out of release 1.0.1 with no change at
+the ports: the same behaviour, pins, outline, modes and constraints. It is
+not cut yet. The layout that the Makefile builds (record 19) meets every
+release 1.1 limit in a sign-off run of the groups that judge the layout
+(size, placement, routing, slack, power, electrical): power at TT in the
+workload run 51.2 mW (limit 51.5, 56.5 in 1.0.1), cell area 12,890 um2
+(12,900, from 13,576), 99,474 placed and routed instances (100,000, from
+114,320), setup +23.7 ps and hold +7.7 ps. The whole ``make signoff`` and
+``signoff run --release`` have not run on that layout. The layout before it,
+of the same RTL at 70% placement density (record 18), had a whole ``make
+signoff`` from a clean checkout, which ended in SIGNOFF OPEN (27 checks passed) with its cell
+area (13,087 um2) on the pending list.
 
 What changed since 1.0.1, with the reason for each:
 
@@ -37,6 +39,11 @@ What changed since 1.0.1, with the reason for each:
      - the plain repair inserted 21,600 buffers to hold 44 ps of margin that
        later stages use only 15 to 20 ps of; the channels routed clean only
        when thinned (record 15)
+   * - Channels between facing banks widened (vector banks 12 to 16 um,
+       snapshot banks 14 to 18 um) and global placement at 85% density
+     - denser placement needs fewer repair buffers, and routed clean only
+       with the wider channels; the cell area and instance limits are met
+       (record 19)
    * - Full adders at SLVT and scan flops sized up before the first slew
        repair
      - the kit's one adder and the scan flops, which synthesis may not size,

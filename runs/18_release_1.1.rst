@@ -10,6 +10,76 @@ clone of commit ec2feeb with an empty build folder and an empty HOME, on six
 cores. Its flow rebuilt the routed and repaired DEF byte for byte as the trial
 build of the same content (MD5 72cf1ae710b902a63793d8a9a9df7317).
 
+Sign-off
+--------
+
+The whole sign-off run started at 03:46 and wrote its report at 06:23 (2 h
+37 min at ``-j 6``; the port audits of the two modes ran side by side from
+04:12 and 04:21). Its last line:
+
+::
+
+    SIGNOFF OPEN cru (not signed off): 27 passed; open: goals; not applicable:
+      frozen, antenna, rebuilt, levels, faults, record
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail cell_area_um2: 13087 (at most 12900) [open: ...]
+    PASS  clocks       10 of 10 items passed, 9399 s
+    PASS  sdc          22 of 22 items passed, 9401 s
+    PASS  constrained  19 of 19 items passed, 9399 s
+    PASS  exceptions   3 of 3 items passed, 9398 s
+    figures: ... synth_cells=79379 cell_area_um2=13087 wire_length_um=6.8001e+05
+      power_mw=50.647 setup_slack_ns=0.035949 hold_slack_ns=0.007848
+      timed_endpoints=48448 die_aspect=1.4981
+
+Every check passed but the goals, whose one failing item, the cell area, was
+on the pending list. The power goal (50.647 mW, at most 51.5) passed. The
+run wrote its figures to ``runs/signoff.csv``, which is committed as the
+record of this whole run. Run 19 then changed the layout (wire length 5%
+shorter), so that file must be written again by a whole run on it before
+``signoff run --release``.
+
+Static drop from the run's IR check: VDD 1.33%, VSS 1.29% (1.39% and 1.48%
+in 1.0.1). Gate-level simulation passed 22 of 22 items, the RTL check 7 of 7
+(with 1,640 delta registers compared on 20,000 random cycles, not proven,
+as its note says), and the mutant step caught 28 of 30 and 18 of 20 in
+control (limits 26 and 14). Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outcome
+   * - the W2 region filter's bound (``readers``, line 41)
+     - equivalent, as in 1.0.1
+   * - bit 4 of counter 191's next count held at 0
+     - survives the locked testbench, which never reads one register 16
+       times at once; the reset check now reads twelve registers 23 times,
+       drains them and fails on it (register 191 returned early)
+   * - the reset inverted in a count gate's enable
+     - survives the locked testbench, which resets only from power-up; the
+       reset check now resets with counts held and fails on it (284 of 296
+       registers returned)
+   * - a regional tag copy's gate enabled in every cycle
+     - equivalent: the copies are read only under their valid bits
+
+Five more mutants, all on clock-gate enables stuck at 1 or the test enable,
+were proven equivalent by sign-off's own prover.
+
+Equivalence with release 1.0.1's RTL: the equivalence tool proved the gated
+netlist of commit 02d8ea7 equal (record 17). It found no register pairing
+for the two later changes, which move the ring's and map's registers into
+their blocks (INCONCLUSIVE after 15 min) and decode the zero flags
+(INCONCLUSIVE after 20 min, also with the reset named). The project's
+induction proofs stand in: ``make zero-flag-proof`` proves the decoded
+flags, deltas and counts equal to the registered ones at 16, 24 and 328
+registers (208 s), and ``make module-equiv-proof`` proves every map entry
+equal, but 2 of the ring's 33 groups close before a group times out, so that
+check ends FAIL and is a listed miss. The sign-off run's own RTL and layout
+equivalence steps passed on the release netlist.
+
+CI (``.ci/run`` on a clean clone of commit 842e3d1 with an empty HOME, beside
+this sign-off run) passed in 31 min 15 s.
+
 Layout, stage by stage
 ----------------------
 

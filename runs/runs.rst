@@ -161,3 +161,21 @@ named in the first column.
      - 0
      - 0
      - 13,401
+   * - 18_release_1.1
+     - 328
+     - sign-off, whole, from a clean checkout (SIGNOFF OPEN, 27 passed, the cell area goal open)
+     - +35.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 13,087
+   * - 19_wider_channels
+     - 328
+     - sign-off of size, placement, routing, slack, power and electrical
+     - +23.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,890

@@ -11,50 +11,63 @@ them again. It is one flat block, `cru`, on ASAP7 at 1.1 GHz (909 ps at SS,
 
 ![Routed layout](runs/cru_route.png)
 
-**Status: release 1.0.1, signed off: SIGNOFF PASS.** Release 1.0.1 is
-release 1.0 with its sign-off closed; the RTL, constraints, flow and layout
-are those of 1.0 (layout of commit 0b9706e). `make signoff` on a clean
-checkout of commit 5ead63d, with an empty build folder, rebuilt that layout
-byte for byte and its whole sign-off run ended in `SIGNOFF PASS cru: 28
-passed` (record 12: clocks, sdc, constrained, exceptions and goals among
-them), after which every own check and the hand-off views passed; the command
-took 3 h 09 min, at most 11.4 GB. `signoff/pending` is empty: nothing is
-open. `signoff run signoff/cru.toml --release` on commit e072c44 ended in
-`SIGNOFF PASS cru: 29 passed`, the record among them (record 13). RTL
-freeze: commit 6bfd44a ("Set PHYS_REGS to 328"); the RTL has not changed
-since. What changed is in `doc/release-notes.rst`.
+**Status: release 1.1 in preparation, not signed off.** Release 1.1 takes
+power and cell area out of release 1.0.1 with the same ports, behaviour,
+outline, modes and constraints: clock gates on 4,824 more flops, the reader
+counts' zero flags decoded from the counts, placement repair that keeps only
+the margin the later stages use, and wider channels between facing banks
+with denser placement. The layout that `make` builds (record 19) meets every
+release 1.1 limit in a sign-off run of the layout groups (size, placement,
+routing, slack, power, electrical: all passed): 51.2 mW against 51.5 (56.5
+in 1.0.1), 12,890 um2 of cells against 12,900 and 99,474 instances against
+100,000. The whole `make signoff` and `signoff run --release` have not run on
+it yet, so it is not signed off. The layout before it, of the same RTL
+(record 18), had a whole `make signoff` on a clean checkout with an empty
+build folder and an empty HOME: `SIGNOFF OPEN cru (not signed off): 27 passed; open: goals`, with its cell area of 13,087
+um2 on the pending list, and the RTL, bench, mutant, equivalence, gate-level
+and IR checks of that run stand for release 1.1's RTL. `signoff/pending` is
+empty now. Release 1.0.1 (commit "Release Buncrana-CRU 1.0.1") stays signed
+off and buildable; what changed and how to rebuild 1.0.1 are in
+`doc/release-notes.rst`.
 
-Closed: every check of sign-off, and the project's own checks of the targets
-that sign-off does not measure (clock layers, Vt mix, clock insertion and
-skew, utilization, scan shift), all in record 12. Noted, and not open (each
-in `doc/integration.rst`): the W2 region-filter mutant is equivalent and
-survives (29 of 30 caught); sign-off's DRC samples 66 of the die's 330
-windows; figures through the SRAM macros rest on their typical-only views;
-the output registers of `vd_*` and `ren_stall` sit up to 201 um from their
-pins; the FF timing model's late clock-to-output is about 8 ps optimistic
-(largest arc difference 8.1 ps, record 12).
+Noted, and not open (each in `doc/integration.rst`, record 18 or record 19):
+the checkpoint ring's induction proof against its form before the register
+move does not close (`make module-equiv-proof`, a listed miss), while the
+map's and the zero flags' proofs and the equivalence of the gated netlist
+with 1.0.1's RTL pass; the spread of flop insertion at SS is wider than in
+1.0.1, while the registers on port paths stay within their bound; two
+mutants that survive the locked testbench are killed by the reset check, and
+two are equivalent; the margins on cell area (10 um2) and power (0.33 mW)
+are small; sign-off's DRC samples part of the die's windows; figures
+through the SRAM macros rest on their typical-only views; the output
+registers of `vd_*` and `ren_stall` sit up to 201 um from their pins; the FF
+timing model's late clock-to-output is about 8 ps optimistic.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with the aging grade | 909 ps | setup slack +31.6 ps, TNS 0, both modes | 12 |
-| hold at FF, grade on clock cells | at least 0 | +10.5 ps, both modes | 12 |
-| instances, synthesized | about 78,000 (ceiling 156,000) | 77,757 (77,742 cells and 15 macros) | 12 |
-| transition at SS | 90 ps data, 60 ps clock | met, all 13 electrical items | 12 |
-| clock insertion at SS | at most 380 ps | 272.0 ps max (300.7 with derates), skew 25.6 ps | 12 |
-| non-leaf clock wire below M5 | none beyond pin access | 0.00 um (20.5 um in 544 pin-access stubs) | 12 |
-| SLVT share | at most 32% | 5.2% of 114,320 instances | 12 |
-| outline | 1.5:1, 60% starting utilization; at most 30,005 um2, aspect 1.49 to 1.51 | 211.95 x 141.48 um (29,987 um2, 1.498), 59.9% (69.6% routed) | 12 |
-| edges | inputs west, outputs east, clock and scan south | 881 west, 471 east, 26 south | 12 |
-| signal layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | 12 |
-| static IR drop | at most 2% per rail | VDD 1.39%, VSS 1.48% | 12 |
-| scan | full scan, 12 chains, 100 MHz shift | 12 chains of 927 to 928 flops, shifted on the routed netlist | 12 |
-| throughput | 6 instructions, 12 reads, 8 completions a cycle | 6.000 instructions, 12.000 reads and 5.629 completions a cycle in the workload run, no stall of its own | bench |
-| lookup latency | at most 5 cycles | 4 | bench |
-| recovery latency | at most 4 cycles | 3 | bench |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 12 |
-| hold cells (no limit) | | 3,045, from 6,639 in run 08 | 10 |
+| target | limit | 1.1 (layout of record 19 unless the run says 18) | 1.0.1 (record 12) | run |
+|---|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C, with the aging grade | 909 ps | setup slack +23.7 ps, TNS 0, both modes | +31.6 ps | 19 |
+| hold at FF, grade on clock cells | at least 0 | +7.7 ps, both modes | +10.5 ps | 19 |
+| power at TT, workload run, with 23.4 mW of macro power | at most 51.5 mW (release 1.1) | 51.2 mW | 56.5 mW | 19 |
+| cell area | at most 12,900 um2 (release 1.1) | 12,890 um2 | 13,576 um2 | 19 |
+| placed and routed instances without fill and taps | at most 100,000 (release 1.1) | 99,474 | 114,320 | 19 |
+| instances, synthesized | about 78,000 (ceiling 156,000) | 79,394 (79,379 cells and 15 macros) | 77,757 | 19 |
+| transition at SS | 90 ps data, 60 ps clock | met, all 13 electrical items | met | 19 |
+| clock insertion at SS | at most 380 ps | 275.1 ps max (303.9 with derates) | 272.0 ps | 19 |
+| port-path registers from their mean arrival at SS | at most 30 ps | 13.5 ps (flop spread 32.4 ps) | 14.9 ps (flop spread 25.6 ps) | 19 |
+| non-leaf clock wire below M5 | none beyond pin access | 0.00 um (18.3 um in 486 pin-access stubs) | 0.00 um | 19 |
+| SLVT share | at most 32% | 10.0% of 99,474 instances | 5.2% | 19 |
+| outline | 1.5:1, 60% starting utilization; at most 30,005 um2, aspect 1.49 to 1.51 | 211.95 x 141.48 um (29,987 um2), 60.1% (67.2% routed) | same outline, 59.9% | 19 |
+| edges | inputs west, outputs east, clock and scan south | 881 west, 471 east, 26 south | the same | 18 |
+| signal layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | 18 |
+| static IR drop | at most 2% per rail | VDD 1.33%, VSS 1.29% on record 18's layout; not run on record 19's | 1.39%, 1.48% | 18 |
+| scan | full scan, 12 chains, 100 MHz shift | 12 chains of 900 flops, shifted on the routed netlist | 927 to 928 flops | 19 |
+| throughput | 6 instructions, 12 reads, 8 completions a cycle | 6.000 instructions, 12.000 reads and 5.629 completions a cycle in the workload run, no stall of its own | the same | bench |
+| lookup latency | at most 5 cycles | 4 | 4 | bench |
+| recovery latency | at most 4 cycles | 3 | 3 | bench |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 29 of 30, 20 of 20 | 18 |
+| hold cells (no limit) | | 2,994 | 3,045 | 19 |
 
 Figures name the record in `runs/` that produced them; "bench" figures come
 from the testbench's workload run and the sign-off run's mutant step. Figures
@@ -75,12 +88,16 @@ mutant checks, the testbench at 192 and 384 registers, the flow at full size
 through detailed routing and the routed repair, the router and slack checks
 against `signoff/pending`, equivalence of the final netlist with the RTL, the
 early sign-off run on the placed layout, the floorplan check, and the failing
-cases of the project's own view and SRAM-view checks.
+cases of the project's own view, SRAM-view, power class, worst-endpoint and
+zero-flag checks. On a clean clone with an empty HOME it took 31 min beside a
+whole sign-off run (record 18).
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 whole sign-off with `--record`, the project's own checks (`make checks`: clock
-layers, Vt mix, clock insertion and skew, utilization, scan shift, four-state
-reset) and builds and checks the hand-off views (`make views views-check
+layers, Vt mix, clock insertion and skew, utilization and the routed instance
+count, scan shift, four-state reset, the zero-flag proof), the power class
+report and the worst endpoints of the run (`make power-classes
+worst-endpoints`), and builds and checks the hand-off views (`make views views-check
 views-arcs`). It fails when the verdict is not SIGNOFF PASS or an own check
 fails, after running them all. `SIGNOFF_JOBS` (default 6, as in record 12) sets sign-off's
 cores: with six, the port audits of the two modes run side by side and the
@@ -89,13 +106,18 @@ two they ran one after the other and the sign-off run alone took 5 h 35 min
 (record 08). Results go to `build/`, which the Makefile links to
 `/var/cache/buncrana-cru/build`. A stage reruns only when the content of its
 inputs changes. `make bench` runs the testbench alone, with the checks inside
-the unit that sign-off's runs leave out.
+the unit that sign-off's runs leave out. `make equiv-release` proves the
+synthesized netlist equal to release 1.0.1's RTL, which holds up to the
+zero-flag change (record 17); `make module-equiv-proof` is the induction
+proof of the ring and map against their earlier form, whose ring part does
+not close (record 18).
 
 ## Tools
 
 The project needs the sign-off command `signoff` (its verdict is the
-project's sign-off), OpenROAD, KLayout, Verilator, Python 3, ImageMagick and
-GNU make. The synthesis, place-and-route, simulation and equivalence tools,
+project's sign-off), OpenROAD, KLayout, Verilator, Yosys with SymbiYosys and
+Yices (for the project's induction proofs), Python 3, ImageMagick and GNU
+make. The synthesis, place-and-route, simulation and equivalence tools,
 their versions and which step each runs are described in `tools/README.rst`,
 which is the only place that names them.
 
