@@ -6,7 +6,8 @@ over its limits. Global placement at 80% and 85% density shortened the wires
 and needed fewer repair buffers, but detailed routing then failed with 413
 and 521 violations, most of them over the snapshot banks and at the mouth of
 the channel between the first two vector banks, the hottest spot of the
-placement congestion map (``runs/cru_congestion.png`` of record 18). Both
+placement congestion map of record 18's layout. ``runs/cru_congestion.png``
+is now that of run B. Both
 channels are set in the floorplan, inside the fixed outline, so they were
 widened: the vector banks' channel from 12 to 16 um and the snapshot banks'
 from 14 to 18 um.
