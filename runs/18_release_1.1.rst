@@ -31,6 +31,10 @@ The whole sign-off run started at 03:46 and wrote its report at 06:23 (2 h
       power_mw=50.647 setup_slack_ns=0.035949 hold_slack_ns=0.007848
       timed_endpoints=48448 die_aspect=1.4981
 
+The project's own checks in the table below ran on the trial build of the
+same DEF (``make checks``); those of ``make signoff`` itself were still
+running when the session ended and were stopped.
+
 Every check passed but the goals, whose one failing item, the cell area, was
 on the pending list. The power goal (50.647 mW, at most 51.5) passed. The
 run wrote its figures to ``runs/signoff.csv``, which is committed as the

@@ -145,6 +145,12 @@ global placement holds a channel to half density (record 15), so that
 channel is no longer thinned.
 
 Run B's settings are those of the Makefile from the commit that records
-this run. The whole sign-off (``make signoff``) and ``signoff run
+this run. CI (``.ci/run`` on a clean clone of commit 3edc2f3 with an empty
+HOME) passed in 32 min and rebuilt the routed and repaired DEF byte for byte
+(MD5 2747345d526a8d25d54618ed286705ac). The project's own checks passed on
+run B's build: clock insertion 275.1 ps at SS (spread 32.4 ps, port-path
+registers within 13.5 ps), clock layers, SLVT 10.0%, utilization 60.1% and
+67.2% with 99,474 instances, scan shift through 12 chains of 900 flops, and
+the reset check. The whole sign-off (``make signoff``) and ``signoff run
 --release`` have not run on it yet, so the IR drop, the clock checks, the
 goals and the record are not judged on this layout.
