@@ -260,13 +260,14 @@ Clock gating review of release 1.1
 ----------------------------------
 
 Release 1.1 moves 4,824 registers of the reader counters, the checkpoint
-ring and the shadow map onto 304 new clock gates. A reviewer who had only
-this specification and the RTL change worked the cases below through it,
-cycle by cycle, ran the ungated and gated modules side by side in simulation
-from random inputs (2.7 million cycles over 10 seeds, with resets and scan
-shifts), and proved each gated module equal to its ungated form with each
-gated clock rewritten as an enable. The reviewer could show no failing case.
-Each enable term was removed once, and each removal failed in simulation.
+ring and the shadow map onto 304 new clock gates. The change was reviewed
+with only the specification and the RTL change at hand. The cases below were
+worked through it cycle by cycle, the ungated and gated modules were run side
+by side in simulation from random inputs (2.7 million cycles over 10 seeds,
+with resets and scan shifts), and each gated module was proven equal to its
+ungated form with each gated clock rewritten as an enable. No failing case
+was found. Each enable term was removed once, and each removal failed in
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +304,7 @@ Each enable term was removed once, and each removal failed in simulation.
      - Each region gates its own part of the row from its own tag copies.
      - ``+test=reclaim``
 
-The reviewer's remarks, and what was done with them:
+The review's remarks, and what was done with them:
 
 * The pending-count and map enables took the recovery through the
   decision's kill. The map enable now leaves out the bundle's valid. The
