@@ -5,16 +5,16 @@ cru,bench_instructions_per_cycle,6
 cru,bench_lookup_latency_cycles,4
 cru,bench_reads_per_cycle,12
 cru,bench_recovery_latency_cycles,3
-cru,cell_area_um2,13087.4
+cru,cell_area_um2,12890.1
 cru,core_area_um2,29227.9
 cru,die_area_um2,29986.7
 cru,die_aspect,1.49809
 cru,excepted_endpoints,0
 cru,exceptions,1
-cru,hold_slack_ns,0.007848
+cru,hold_slack_ns,0.007681
 cru,period_ns,0.909
-cru,power_mw,50.6472
-cru,setup_slack_ns,0.035949
+cru,power_mw,51.1673
+cru,setup_slack_ns,0.023737
 cru,synth_cells,79379
 cru,timed_endpoints,48448
-cru,wire_length_um,680011
+cru,wire_length_um,644575
