@@ -179,3 +179,12 @@ named in the first column.
      - 0
      - 0
      - 12,890
+   * - 20_release_1.1_signoff
+     - 328
+     - release run, whole, on run 19's layout (SIGNOFF PASS, 29 passed); make signoff from a clean checkout
+     - +23.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,890

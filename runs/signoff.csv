@@ -16,5 +16,5 @@ cru,period_ns,0.909
 cru,power_mw,51.1673
 cru,setup_slack_ns,0.023737
 cru,synth_cells,79379
-cru,timed_endpoints,48448
+cru,timed_endpoints,48454
 cru,wire_length_um,644575
