@@ -68,7 +68,7 @@ that it fails on each of them.
 
 ``make views-arcs`` times each model in a wrapper against the routed block
 at six inputs and six outputs, with the same constraints and the grade. The
-figures below are from run 11.
+figures below are from record 20, on release 1.1's layout.
 
 .. list-table::
    :header-rows: 1
@@ -81,11 +81,11 @@ figures below are from run 11.
      - 0.0 ps
      - 0.0 ps
    * - clock to output, late, at six outputs
-     - +2.0 to +3.3 ps
-     - -8.1 to -7.6 ps
+     - +2.4 to +3.5 ps
+     - -7.9 to -7.3 ps
    * - clock to output, early, at six outputs
-     - -0.1 to 0.0 ps
-     - -0.3 to -0.1 ps
+     - -0.2 to 0.0 ps
+     - -0.2 to 0.0 ps
 
 The model writer puts the derates into the setup and hold arcs but not into
 the clock-to-output arcs, which take the derates of your session. The late
@@ -156,9 +156,12 @@ block's flops in the table under Clock. Every data input is captured by one
 register and every output leaves one register, through repeaters alone
 (``make port-paths``). ``core_rst_n`` is the one exception: it gates 25
 registers, each through its own AND gate. The output registers of ``vd_*``
-and ``ren_stall`` sit in the west half near their logic, up to 201 um from
+and ``ren_stall`` sit in the west half near their logic, up to 189 um from
 their pins, so those outputs spend part of the 517 ps left inside the block
-on wire. They meet their budget with the rest of the block.
+on wire; the input registers of ``ren_dst_arch``, ``ren_dst_new`` and
+``ren_dst_old`` sit up to 173 um from theirs, in the same way (``make
+port-paths`` on release 1.1's layout, record 20). They meet their budgets
+with the rest of the block.
 
 Clock
 -----
@@ -168,11 +171,11 @@ to M7 carries it from the south pin up the middle to a central point, and an
 H-tree on M5 to M7 spreads it to regions whose leaf trees reach the
 registers. Clock gates at the head of register groups stop the clock of
 9,055 of the 10,800 flops while their group cannot change. The macros take
-their clock about 11 ps ahead of the flops' mean, which needs nothing from
+their clock 7 to 14 ps ahead of the flops' mean, which needs nothing from
 you. Clock nets inside the block are held to 60 ps of transition at SS, and
 the pin must be driven with a slope inside that limit. The figures below are
 on the routed parasitics of release 1.1's layout (``make clock-tree``,
-record 18), without derates and, in the second column, with the
+record 20), without derates and, in the second column, with the
 constraints' derates.
 
 .. list-table::
@@ -185,25 +188,25 @@ constraints' derates.
      - flop skew
      - macro mean
    * - SS
-     - 232.0 / 248.1 / 267.5 ps
-     - 274.0 / 295.0 ps
-     - 35.5 ps
-     - 237.0 ps
+     - 242.7 / 259.1 / 275.1 ps
+     - 286.1 / 303.9 ps
+     - 32.4 ps
+     - 245.2 ps
    * - TT
-     - 173.6 / 186.4 / 201.7 ps
-     - 195.7 / 211.8 ps
-     - 28.1 ps
-     - 179.3 ps
+     - 182.9 / 194.7 / 206.4 ps
+     - 204.5 / 216.7 ps
+     - 23.5 ps
+     - 185.2 ps
    * - FF
-     - 140.6 / 151.4 / 165.0 ps
-     - 166.7 / 181.4 ps
-     - 24.4 ps
-     - 146.2 ps
+     - 148.6 / 158.4 / 168.2 ps
+     - 174.4 / 184.8 ps
+     - 19.6 ps
+     - 151.1 ps
 
-The skew across all flops is wider than in release 1.0.1 (25.6 ps at SS),
-and its cause was not traced. The registers on port paths,
-which the port budgets count from, stay within 14.9 ps of their mean arrival
-at SS.
+The skew across all flops at SS is wider than in release 1.0.1 (25.6 ps)
+and above the tree builder's 30 ps bound, and its cause was not traced.
+The 1,370 registers on port paths, which the port budgets count from, stay
+within 13.5 ps of their mean arrival at SS.
 
 The specification caps the insertion at 380 ps at SS. Balance the core's
 other units to the mean insertion of this table at each corner.
@@ -211,7 +214,7 @@ other units to the mean insertion of this table at each corner.
 Hold margin
 -----------
 
-The block meets hold at FF with 7.8 ps to spare in both modes (record 18,
+The block meets hold at FF with 7.7 ps to spare in both modes (record 20,
 sign-off timer, with the grade's 1.113 derate on clock cells and 8 ps of
 uncertainty). Keep a margin of your own at the top as well. Timed flat, with
 the chip's wires and clock around it, hold inside a block of this kind was 4
@@ -268,17 +271,16 @@ no test logic in this block.
 
    * - chains
      - scan flops
-   * - 0, 1, 3, 4, 6, 7, 9, 10
-     - 927 each
-   * - 2, 5, 8, 11
-     - 928 each
+   * - 0 to 11
+     - 900 each
 
 The scan flops (``SDFH*``) feed the chain from their inverting output, so a
-chain inverts the shifted data once for each flop. A bit leaves a chain of
-927 flops inverted and a chain of 928 flops as it entered. The chain order
-comes with the scan-inserted netlist. ``make scan-shift`` shifts random data
+chain inverts the shifted data once for each flop. With 900 flops in every
+chain, a bit leaves each chain as it entered (release 1.0.1 had chains of
+927 and 928 flops, and its 927-flop chains inverted). The chain order comes
+with the scan-inserted netlist. ``make scan-shift`` shifts random data
 through every chain of the routed netlist and compares it with the expected
-bits (run 11: 1,872 cycles, 11,336 bits, no mismatch).
+bits (record 20: 1,816 cycles, 10,992 bits, no mismatch).
 
 Configuration
 -------------
@@ -305,7 +307,7 @@ adds to that figure, so the chip's own budget must leave room for it.
 
 Power at TT with the activity of the testbench's workload run, on the
 routed parasitics of release 1.1's layout (sign-off's power step, split by
-``scripts/power_classes.py``, record 18), is below. The macros' figures are
+``scripts/power_classes.py``, record 20), is below. The macros' figures are
 the specification's, and the cells' figures leave out glitches, because the
 activity comes from a simulation without cell delays.
 
@@ -318,22 +320,22 @@ activity comes from a simulation without cell delays.
      - power
    * - flops
      - 10,800
-     - 9.9 mW
+     - 10.0 mW
    * - clock tree buffers and clock gates
-     - 942
-     - 6.1 mW
+     - 947
+     - 6.7 mW
    * - logic, with the repair buffers and port buffers
-     - 86,323
+     - 84,321
      - 10.7 mW
    * - hold cells
-     - 4,835
-     - 0.5 mW
+     - 3,406
+     - 0.4 mW
    * - SRAM macros (specification, and the nets they drive)
      - 15
      - 23.5 mW
    * - all
-     - 102,915
-     - 50.6 mW, of which 0.26 mW leakage
+     - 99,489
+     - 51.2 mW, of which 0.23 mW leakage
 
 What rests on typical-only views
 --------------------------------
@@ -361,28 +363,29 @@ ones that shape the core's design are these:
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.1 is in preparation: the
-layout that the Makefile builds (record 19) meets every release 1.1 limit in
-a sign-off run of the layout groups, and its whole sign-off has not run yet.
-The clock, hold and power figures in these notes are those of record 18's
-layout, of the same RTL, whose whole sign-off passed every check but the
-cell area goal. On record 19's layout the flop insertion at SS is 275.1 ps
-(mean 259.1 ps), hold at FF has 7.7 ps to spare and the power is 51.2 mW.
+Nothing is open in ``signoff/pending``. Release 1.1 is signed off on the
+layout that the Makefile builds: ``signoff run --release`` ended in SIGNOFF
+PASS, and so did ``make signoff`` from a clean checkout (record 20). Every figure in these
+notes is of that layout unless it names another run.
 
 Noted, and not open:
 
-* Two mutants survive the locked testbench and are equivalent (the W2
-  region filter, and a tag copy's gate enabled in every cycle); two more
-  survive it and are killed by the project's reset check (28 of 30 and 18 of
-  20 caught, record 18).
+* Two mutants survive the locked testbench and are equivalent: the W2
+  region filter, and a tag copy's gate enabled in every cycle. Sign-off's
+  mutant step proved the second equivalent in the release run of record 20;
+  in the ``make signoff`` run beside it its proof ended without a verdict,
+  and it is listed as a survivor there, as it was in record 18. Two more survive
+  the testbench and are killed by the project's reset check (28 of 30
+  caught, and 19 or 18 of 20 in control, record 20).
 * The induction proof of the checkpoint ring against its form before its
   registers moved into their blocks does not close (``make
   module-equiv-proof``); the map's and the zero flags' proofs close.
-* The spread of flop insertion at SS is 35.5 ps (see Clock).
-* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 18)
+* The spread of flop insertion at SS is 32.4 ps (see Clock).
+* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 20)
   and leaves out the rules that stock blocks also break.
-* The output registers of ``vd_*`` and ``ren_stall`` sit up to 201 um from
-  their pins (see Port budgets).
+* The output registers of ``vd_*`` and ``ren_stall`` sit up to 189 um from
+  their pins, and the ``ren_dst_*`` input registers up to 173 um (see Port
+  budgets).
 * Paths through the SRAM macros, and the macros' power, rest on their
   typical-only views and the specification's macro power: sign-off notes
-  them as estimates (record 18).
+  them as estimates (record 20).

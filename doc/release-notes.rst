@@ -1,21 +1,24 @@
 Buncrana-CRU release notes
 ==========================
 
-Version 1.1 (in preparation)
-----------------------------
+Version 1.1
+-----------
 
-Version 1.1 takes power and cell area out of release 1.0.1 with no change at
-the ports: the same behaviour, pins, outline, modes and constraints. It is
-not cut yet. The layout that the Makefile builds (record 19) meets every
-release 1.1 limit in a sign-off run of the groups that judge the layout
-(size, placement, routing, slack, power, electrical): power at TT in the
-workload run 51.2 mW (limit 51.5, 56.5 in 1.0.1), cell area 12,890 um2
-(12,900, from 13,576), 99,474 placed and routed instances (100,000, from
-114,320), setup +23.7 ps and hold +7.7 ps. The whole ``make signoff`` and
-``signoff run --release`` have not run on that layout. The layout before it,
-of the same RTL at 70% placement density (record 18), had a whole ``make
-signoff`` from a clean checkout, which ended in SIGNOFF OPEN (27 checks passed) with its cell
-area (13,087 um2) on the pending list.
+Version 1.1 is the commit whose subject is "Release Buncrana-CRU 1.1". It
+takes power and cell area out of release 1.0.1 with no change at the ports:
+the same behaviour, pins, outline, modes and constraints. Its layout is run
+19's (routed and repaired DEF MD5 2747345d526a8d25d54618ed286705ac).
+``signoff run --release`` on commit 1eb2560 ended in SIGNOFF PASS with 29
+checks passed, and ``make signoff`` on a clean clone of that commit, with
+an empty build folder and an empty HOME, rebuilt the routed DEF byte for
+byte and ended in SIGNOFF PASS with 28 checks passed (a run with
+``--record`` leaves the record check out), the project's checks and the
+hand-off views passing after it (record 20). Against its targets:
+power at TT in the workload run 51.2 mW (limit 51.5, 56.5 in 1.0.1), cell
+area 12,890 um2 (12,900, from 13,576), 99,474 placed and routed instances
+(100,000, from 114,320), setup +23.7 ps at SS and hold +7.7 ps at FF (both
+modes), static drop 1.43% and 1.40%, clock insertion 275.1 ps at SS,
+SLVT 10.0%, and 12 scan chains of 900 flops shifted on the routed netlist.
 
 What changed since 1.0.1, with the reason for each:
 

@@ -645,8 +645,8 @@ Clock gates sit at the head of register groups that share an enable
 (accumulators, pending counts, pipeline stages gated by valid). From release
 1.1 the reader counters, the ring's pending counts and older totals (one gate
 per ID) and the shadow map (one gate per entry) are gated too, 304 gates more,
-so that about 9,000 of the 11,128 registers are clocked only when they can
-change. The registers
+so that about 9,000 of the 10,800 registers (11,128 before the zero flags
+were decoded from the counts) are clocked only when they can change. The registers
 that capture or launch at the ports must sit near the mean clock arrival,
 because the port budgets count from it.
 
