@@ -1,7 +1,7 @@
 Buncrana-CRU interface
 ======================
 
-This page describes what you see at the ports of ``cru`` and in its four
+This page describes what you see at the ports of ``cru`` and in its five
 configuration registers. It is complete enough to build a testbench from. All
 times are counted in cycles of ``core_clk``. Cycle 0 is the cycle in which a
 transfer is on the pins, so its pin registers capture it at the end of cycle 0.
@@ -251,7 +251,12 @@ hold instructions.
      - none
      - none
      - any write starts a flush of all 8,192 counters
-   * - 4 to 31
+   * - 4
+     - stall release (from release 1.2)
+     - 7:0
+     - 255
+     - a throttle stall, once raised, holds while the unprotected weak branches exceed it
+   * - 5 to 31
      - none
      - none
      - none
@@ -259,7 +264,13 @@ hold instructions.
 
 The new value applies to the CSR bundle's own slots and to every later bundle.
 Because the core sends a CSR write only with no older instruction in flight,
-no older bundle ever sees it.
+no older bundle ever sees it. For a CSR bundle on the pins in cycle u, the
+throttle uses the new stall limit or stall release from the updates of cycle
+u+2 on, one cycle before the bundle's own decision in u+3.
+
+Release 1.1 has no register 4 and ignores a write to it. With the stall release
+at or above the stall limit, as after reset, release 1.2 behaves exactly as
+release 1.1, cycle for cycle.
 
 Reset
 -----
@@ -374,10 +385,49 @@ Each live checkpoint counts its unprotected weak branches, from zero at its open
 A resolve with the unprotected flag decrements the count of its ``sch_br_ckpt``
 at the end of the cycle after it is on the pins, and a recovery clears the counts
 of the restored and younger checkpoints at the same point. Let T be the total of
-the counts after the updates of a cycle. ``ren_stall`` is high in the next cycle
-whenever T exceeds the stall limit. The bundles already past the pins can add
-two each, and the bundle that crossed the limit added up to two, so T never
-exceeds the stall limit by more than 8.
+the counts after the updates of a cycle, L the stall limit and S the stall
+release in that cycle.
+
+From release 1.2 the throttle keeps one state bit, H. After the updates of each cycle, H becomes
+1 when T > L, stays 1 when it was 1 and T > S, and becomes 0 otherwise.
+``ren_stall`` is high in the next cycle whenever H is 1. The allocation cap and
+reset raise ``ren_stall`` as well, independently of H, and H does not change
+because of them.
+
+Once raised, a throttle stall therefore lasts until T has fallen to S or below,
+by resolves of unprotected branches or by a recovery. With S at or above L the
+second term never holds on its own, and ``ren_stall`` follows T > L alone, as in
+release 1.1. S = 255, the reset value, is such a setting for every L. With
+S = 0 a stall lasts until every unprotected weak branch has resolved or been
+cleared by a recovery.
+
+The bundles already past the pins can add two each, and the bundle that crossed
+the limit added up to two, so T never exceeds the stall limit by more than 8.
+The stall release does not change this bound, because H is 1 whenever T > L.
+
+The following cases follow from the rule and are stated for completeness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - recovery while H is 1
+     - H is formed from T after the recovery's clear: it stays 1 while that T
+       exceeds S (or L), and drops to 0 otherwise
+   * - allocation cap stall while H is 1, or starting as H drops
+     - ``ren_stall`` is high while either holds; the cap neither sets nor
+       clears H
+   * - reset
+     - H is 0 from the end of cycle R+1 while the unit is in reset, and T is 0
+       after it, so ``ren_stall`` is low in E+1 and the first bundle can
+       transfer
+   * - write to register 1 or 4 with H at 1, from a bundle already past the pins
+     - the core never sends one, because unprotected branches older than the
+       bundle are still in flight (rule 5). Were one sent, H would be formed
+       with the new L and S from the updates of cycle u+2 on: raising L does not
+       drop H while T > S, and raising S to T or above drops H unless T > L
 
 Allocation cap
 ~~~~~~~~~~~~~~
@@ -487,8 +537,9 @@ Requests that meet
      - the CSR bundle and later bundles see the new value; no older bundle is in
        flight
    * - throttle reaction
-     - ``ren_stall`` is high in the cycle after the total exceeds the limit; the
-       total never exceeds the limit by more than 8
+     - ``ren_stall`` is high in the cycle after the total exceeds the limit, and
+       stays high while the total exceeds the stall release; the total never
+       exceeds the limit by more than 8
    * - bundle in flight when a mispredict arrives
      - squashed without a verdict if on the pins in cycles m-2 to m+3; its
        allocations are freed

@@ -98,6 +98,14 @@ belong to a checkpoint are kept for all 32 IDs.
      - 9 each
      - 0
    * - checkpoint ring
+     - throttle stall state H (from release 1.2)
+     - 1
+     - 0
+   * - checkpoint ring
+     - stall release (from release 1.2)
+     - 8
+     - 255
+   * - checkpoint ring
      - head, open ID, live flag
      - 5, 5, 1
      - no checkpoint live
@@ -376,6 +384,15 @@ Throttle
    limit. Three bundles are past the pins when the stall rises, and each can
    add two unprotected branches. The bundle that crossed the limit added up to
    two as well, so the total can pass the limit by at most 8.
+
+   From release 1.2 a raised throttle stall holds until the total falls to
+   the stall release (configuration register 4), so that ``ren_stall`` does not
+   toggle every few cycles while the total hovers at the limit. The ring keeps
+   the stall state H in one flop. Its next value is formed from the same
+   totals as the limit compare, with a second compare of each against the
+   release, so the stall still rises in the cycle after the total crosses the
+   limit. At its reset value of 255 the release never holds a stall on its
+   own, and the unit behaves as release 1.1.
 
 Allocation cap
    A forced open also happens when the open checkpoint holds P-64 allocations,
@@ -802,3 +819,41 @@ targets come on top of every limit above, which still holds.
 Power and cell area are measured by sign-off on the routed layout, and the
 instance count by the project's utilization script.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the stall release register and the throttle's stall state
+(*Buncrana-CRU interface*, sections Configuration registers and Throttle).
+Release 1.1 is frozen and signed off, so the change is made as a functional ECO
+on its routed and repaired layout. Release 1.1's RTL, testbench, model,
+constraints and layout scripts stay as they are, and the build still makes
+release 1.1's layout first. The RTL, model and testbench changes are patches
+that the build applies to copies. The ECO synthesizes the patched RTL, brings
+the changed registers' input cones into the routed database, removes the
+cells that the change leaves without a load, places only the new cells, hangs
+the new flops on the existing clock tree and in the nearest scan chain, and
+routes incrementally. Ports, pins, outline, the placement of every other cell
+and the clock tree's cells stay as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - release 1.1
+     - release 1.2 limit
+   * - cells added by the ECO
+     - none
+     - 300
+   * - cell area
+     - 12,890 um2
+     - 12,930 um2
+   * - power at TT in the workload run, with the macro power above
+     - 51.2 mW
+     - 51.5 mW
+   * - placed and routed instances without fill and taps
+     - 99,474
+     - 100,000
+
+Every other limit of release 1.1 still holds. The release 1.1 figures are
+those of its sign-off record.
