@@ -323,3 +323,71 @@ The review's remarks, and what was done with them:
 * The gated registers were array elements written from 32 clocked blocks,
   which lint reports as multiple drivers. Each block now holds its own
   register.
+
+Release 1.2 review
+------------------
+
+The stall release and the throttle's stall state were reviewed before the RTL
+patch, by a reviewer who had only the specification and the interface. It
+worked through release below, equal to and above the limit, release 0 and
+255, limit 0 and 255, a write to register 1 or 4 while a stall is held, a
+recovery during a held stall, the allocation cap in the same cycles, a reset
+in mid-stall with the first bundle after it, and the bound of limit + 8. All
+of these gave one outcome that a testbench can check, and the bound holds.
+The faults below are in the wording, in the scan chains and in the targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The claim that release 1.2 behaves exactly as release 1.1 while the
+       release is at or above the limit fails in two ways. A run that held a
+       stall with a low release and then raised it differs from a release 1.1
+       run with the same stimulus from then on. In scan shift, 9 new
+       inverting flops change the chains' lengths and inversions.
+     - medium
+     - The claim is limited to functional operation and to runs in which the
+       release has been at or above the limit since reset. The chain lengths
+       of the release 1.2 layout are stated in the integration notes.
+     - patched ``+test=release``; release 1.1 testbench on the patched RTL;
+       ``make eco-scan-shift``
+   * - E2
+     - "``ren_stall`` is high in the next cycle whenever H is 1" can be read
+       as the flop's output, one cycle later than the limit compare.
+     - low
+     - The interface names the cycle: H after the updates of cycle c drives
+       ``ren_stall`` in c+1.
+     - patched ``+test=release``
+   * - E3
+     - "Lasts until T has fallen to S or below" is wrong for S above L: at
+       the reset values a stall would end at once.
+     - low
+     - Both documents say the lower of S and L. The contention row names
+       both conditions.
+     - patched ``+test=release``
+   * - E4
+     - The Throttle section said that reset leaves H unchanged, and the Reset
+       table kept "unless the throttle holds it" in E+1, where T is 0.
+     - low
+     - Reset clears H, and row E+1 says ``ren_stall`` is low.
+     - patched ``+test=release`` (reset in mid-stall)
+   * - E5
+     - The end of an allocation-cap stall differs between the documents: the
+       interface waits for a free ID and free rows, the specification's
+       summary only for a free ID.
+     - low
+     - None in release 1.2, because the change leaves the cap alone. It is
+       listed in the integration notes' open items.
+     - not covered
+   * - E6
+     - 300 added cells of the block's mean size take about 42 um2, more than
+       the 40 um2 left under the cell area limit of 12,930 um2.
+     - low
+     - The specification says that the area limit binds first.
+     - the ECO record

@@ -268,9 +268,9 @@ no older bundle ever sees it. For a CSR bundle on the pins in cycle u, the
 throttle uses the new stall limit or stall release from the updates of cycle
 u+2 on, one cycle before the bundle's own decision in u+3.
 
-Release 1.1 has no register 4 and ignores a write to it. With the stall release
-at or above the stall limit, as after reset, release 1.2 behaves exactly as
-release 1.1, cycle for cycle.
+Release 1.1 has no register 4 and ignores a write to it. Release 1.2 behaves as
+release 1.1 while the stall release stays at or above the stall limit (section
+Throttle).
 
 Reset
 -----
@@ -294,8 +294,7 @@ cycle with it high again.
      - The valid-only pipes transfer again. A bundle does not transfer, because
        ``ren_stall`` is still high.
    * - E+1
-     - ``ren_stall`` is low unless the throttle holds it, and the first bundle
-       can transfer.
+     - ``ren_stall`` is low, and the first bundle can transfer.
 
 After reset every configuration register holds its reset value, architectural
 register ``r`` maps to physical register ``r``, no checkpoint is live, every
@@ -389,15 +388,18 @@ the counts after the updates of a cycle, L the stall limit and S the stall
 release in that cycle.
 
 From release 1.2 the throttle keeps one state bit, H. After the updates of each cycle, H becomes
-1 when T > L, stays 1 when it was 1 and T > S, and becomes 0 otherwise.
-``ren_stall`` is high in the next cycle whenever H is 1. The allocation cap and
-reset raise ``ren_stall`` as well, independently of H, and H does not change
-because of them.
+1 when T > L, stays 1 when it was 1 and T > S, and becomes 0 otherwise. If H
+is 1 after the updates of cycle c, ``ren_stall`` is high in cycle c+1. The
+allocation cap raises ``ren_stall`` independently of H and leaves H unchanged.
+Reset clears H.
 
-Once raised, a throttle stall therefore lasts until T has fallen to S or below,
-by resolves of unprotected branches or by a recovery. With S at or above L the
+Once raised, a throttle stall therefore lasts until T has fallen to the lower
+of S and L, by resolves of unprotected branches or by a recovery. With S at or above L the
 second term never holds on its own, and ``ren_stall`` follows T > L alone, as in
-release 1.1. S = 255, the reset value, is such a setting for every L. With
+release 1.1. S = 255, the reset value, is such a setting for every L. In
+functional operation, a unit whose stall release has been at or above the
+stall limit in every cycle since reset behaves exactly as release 1.1, cycle
+for cycle. With
 S = 0 a stall lasts until every unprotected weak branch has resolved or been
 cleared by a recovery.
 
@@ -424,8 +426,10 @@ The following cases follow from the rule and are stated for completeness.
        after it, so ``ren_stall`` is low in E+1 and the first bundle can
        transfer
    * - write to register 1 or 4 with H at 1, from a bundle already past the pins
-     - the core never sends one, because unprotected branches older than the
-       bundle are still in flight (rule 5). Were one sent, H would be formed
+     - cannot occur under rule 5. A CSR bundle on the pins in u transfers only
+       with H at 0 after u-1, the bundles on the pins in u-4 to u-1 then hold no
+       instruction, so no decision adds to T in u to u+2, and H stays 0 up to
+       u+2, the first cycle that uses the new value. Were one sent, H would be formed
        with the new L and S from the updates of cycle u+2 on: raising L does not
        drop H while T > S, and raising S to T or above drops H unless T > L
 
@@ -537,9 +541,9 @@ Requests that meet
      - the CSR bundle and later bundles see the new value; no older bundle is in
        flight
    * - throttle reaction
-     - ``ren_stall`` is high in the cycle after the total exceeds the limit, and
-       stays high while the total exceeds the stall release; the total never
-       exceeds the limit by more than 8
+     - ``ren_stall`` is high in the cycle after the total exceeds the limit, or
+       after it exceeds the stall release while the stall is held; the total
+       never exceeds the limit by more than 8
    * - bundle in flight when a mispredict arrives
      - squashed without a verdict if on the pins in cycles m-2 to m+3; its
        allocations are freed

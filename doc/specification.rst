@@ -386,13 +386,14 @@ Throttle
    two as well, so the total can pass the limit by at most 8.
 
    From release 1.2 a raised throttle stall holds until the total falls to
-   the stall release (configuration register 4), so that ``ren_stall`` does not
+   the stall release (configuration register 4), or to the limit if that is
+   lower, so that ``ren_stall`` does not
    toggle every few cycles while the total hovers at the limit. The ring keeps
    the stall state H in one flop. Its next value is formed from the same
    totals as the limit compare, with a second compare of each against the
    release, so the stall still rises in the cycle after the total crosses the
    limit. At its reset value of 255 the release never holds a stall on its
-   own, and the unit behaves as release 1.1.
+   own, and in functional operation the unit behaves as release 1.1.
 
 Allocation cap
    A forced open also happens when the open checkpoint holds P-64 allocations,
@@ -856,4 +857,11 @@ and the clock tree's cells stay as in release 1.1.
      - 100,000
 
 Every other limit of release 1.1 still holds. The release 1.1 figures are
-those of its sign-off record.
+those of its sign-off record. The cell area limit binds first, because 300
+cells of the block's mean size would take about 42 um2.
+
+The new flops are scan flops. Each joins the chain of the flop nearest to it,
+so the chains are no longer balanced to within one flop, and a chain that
+gains an odd number of flops inverts its shifted data where it did not. The
+chain lengths of the release 1.2 layout are given in *Buncrana-CRU
+integration notes*, section Scan.
