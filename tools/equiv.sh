@@ -5,6 +5,7 @@ set -u -o pipefail
 
 synth_dir=${1:?synthesis folder}
 final_netlist=${2:?final netlist}
+design=${EQUIV_DESIGN:-design.json}
 threads=${EQUIV_THREADS:-4}
 budget_s=${EQUIV_BUDGET_S:-900}
 started=$SECONDS
@@ -16,7 +17,7 @@ fail() {
 }
 
 # Check the inputs
-for file in design.json flow/kit.tcl "$synth_dir/cru.v" "$final_netlist"; do
+for file in "$design" flow/kit.tcl "$synth_dir/cru.v" "$final_netlist"; do
   [ -f "$file" ] || fail "missing $file"
 done
 [ -d "$synth_dir/stages" ] || fail "missing $synth_dir/stages, synthesis ran without stages"
@@ -35,9 +36,10 @@ mkdir -p "$work/inputs"
 # Read the design description
 read -r top files clocks < <(python3 -c '
 import json
-design = json.load(open("design.json"))
+import sys
+design = json.load(open(sys.argv[1]))
 print(design["top"], ",".join(design["files"]), ",".join(clock["port"] for clock in design["clocks"]))
-') || fail "cannot read design.json"
+' "$design") || fail "cannot read $design"
 IFS=, read -r -a rtl_files <<< "$files"
 IFS=, read -r -a clock_ports <<< "$clocks"
 

@@ -35,3 +35,6 @@ PNR_ENV = SETUP_REPAIR_ARGS=-few_cells REPAIR_DESIGN_ARGS=-case_ports CTS_ARGS='
 # Four-state simulation of the testbench: Poppy
 SIM_CMD := poppy sim
 export SIM_CMD
+
+# The functional ECO's hooks: laypnr's netlist update, and the routed repair held to the change
+ECO_ENV = ECO_UPDATE=tools/eco_update.tcl ECO_REPAIR=tools/eco_functional_repair.tcl
