@@ -88,6 +88,101 @@ $(SYNTH_STAMP): | $(SYNTH_DIR)
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
 	@touch $@
 
+# Release 1.2: a functional ECO on release 1.1's routed layout. The RTL, model and testbench patches in eco/ are
+# applied to copies; synthesis of the patched RTL gives the changed registers' cones, and the ECO stage brings them
+# into 11_eco's database.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+ECO_SRC_KEY := $(call digest,$(ECO_SOURCES) $(ECO_PATCHES),)
+ECO_SRC_STAMP := $(ECO_DIR)/src.stamp.$(ECO_SRC_KEY)
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_CHANGED := ren_stall
+ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) \
+    $(MACRO_VIEWS)
+
+$(ECO_SRC_STAMP):
+	@echo "eco: patching copies of rtl, model and tb"
+	@rm -rf $(ECO_SRC) $(ECO_DIR)/src.stamp.*
+	@mkdir -p $(CACHE) && { test -e build || ln -s $(CACHE) build; } && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+ECO_SYNTH_KEY := $(call digest,tools/synth.tcl flow/kit.tcl $(CONSTRAINTS),$(ECO_SRC_KEY) $(value SYNTH_CMD) PHYS_REGS=$(PHYS_REGS))
+ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/stamp.$(ECO_SYNTH_KEY)
+$(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
+	@echo "eco: synthesis of the patched RTL"
+	@rm -f $(ECO_SYNTH_DIR)/stamp.* && mkdir -p $(ECO_SYNTH_DIR)
+	@$(SYNTH_CMD) $(ECO_SYNTH_DIR) $(PHYS_REGS) $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; echo "eco: synthesis failed, see $(ECO_SYNTH_DIR)/synth.log"; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log || true
+	@touch $@
+
+# Target netlist: the routed netlist with the changed registers' cones of the new synthesis
+ECO_TARGET_KEY := $(call digest,scripts/eco_netlist.py,$(ECO_SYNTH_KEY) $(11_eco_KEY) $(ECO_CHANGED))
+ECO_TARGET_STAMP := $(ECO_FLOW_DIR)/target.stamp.$(ECO_TARGET_KEY)
+$(ECO_TARGET_STAMP): $(ECO_SYNTH_STAMP) $(11_eco_STAMP)
+	@echo "eco: target netlist"
+	@rm -f $(ECO_FLOW_DIR)/target.stamp.* && mkdir -p $(ECO_FLOW_DIR)/reports
+	@python3 scripts/eco_netlist.py $(FLOW_DIR)/cru_final.v $(ECO_SYNTH_DIR)/cru.v $(ECO_SYNTH_DIR)/registers.tsv \
+	    $(ECO_FLOW_DIR)/target.v --changed $(ECO_CHANGED) --liberty $(ECO_LIBERTY) \
+	    --report $(ECO_FLOW_DIR)/target_changes.tsv > $(ECO_FLOW_DIR)/target.log 2>&1 \
+	    || { cat $(ECO_FLOW_DIR)/target.log; exit 1; }
+	@cat $(ECO_FLOW_DIR)/target.log
+	@touch $@
+
+# The ECO stage on 11_eco's database, and its layout stream
+ECO_STAGE_KEY := $(call digest,flow/functional_eco.tcl $(FLOW_COMMON) tools/eco_update.tcl tools/eco_functional_repair.tcl $(CONSTRAINTS),$(ECO_TARGET_KEY) $(value PNR_CMD) $(value PNR_ENV) $(value ECO_ENV))
+ECO_STAGE_STAMP := $(ECO_FLOW_DIR)/12_functional_eco.stamp.$(ECO_STAGE_KEY)
+$(ECO_STAGE_STAMP): $(ECO_TARGET_STAMP)
+	@echo "eco: 12_functional_eco"
+	@rm -f $(ECO_FLOW_DIR)/12_functional_eco.stamp.*
+	@RESULTS_DIR=$(ECO_FLOW_DIR) REPORTS_DIR=$(ECO_FLOW_DIR)/reports ECO_START=$(FLOW_DIR)/11_eco.odb \
+	    ECO_TARGET=$(ECO_FLOW_DIR)/target.v ECO_CHANGES=$(ECO_FLOW_DIR)/target_changes.tsv $(PNR_ENV) $(ECO_ENV) \
+	    $(PNR_CMD) flow/functional_eco.tcl > $(ECO_FLOW_DIR)/12_functional_eco.log 2>&1 \
+	    || { tail -n 30 $(ECO_FLOW_DIR)/12_functional_eco.log; echo "eco: stage failed, see $(ECO_FLOW_DIR)/12_functional_eco.log"; exit 1; }
+	@grep '^eco: [0-9]* cells added' $(ECO_FLOW_DIR)/12_functional_eco.log
+	@touch $@
+
+ECO_FINAL_KEY := $(call digest,flow/stream.tcl flow/kit.tcl,$(ECO_STAGE_KEY))
+ECO_FINAL_STAMP := $(ECO_FLOW_DIR)/final.stamp.$(ECO_FINAL_KEY)
+$(ECO_FINAL_STAMP): $(ECO_STAGE_STAMP)
+	@echo "eco: final"
+	@rm -f $(ECO_FLOW_DIR)/final.stamp.*
+	@RESULTS_DIR=$(ECO_FLOW_DIR) STREAM_DEF=12_functional_eco.def tclsh flow/stream.tcl > $(ECO_FLOW_DIR)/final.log 2>&1 \
+	    || { tail -n 30 $(ECO_FLOW_DIR)/final.log; echo "eco: final failed, see $(ECO_FLOW_DIR)/final.log"; exit 1; }
+	@touch $@
+
+.PHONY: eco-src eco-synth eco-route eco-final eco-check-flow eco-equiv eco-bench eco-bench-1.1 eco-checks
+eco-src: $(ECO_SRC_STAMP)
+eco-synth: $(ECO_SYNTH_STAMP)
+eco-route: $(ECO_STAGE_STAMP)
+eco-final: $(ECO_FINAL_STAMP)
+
+# The ECO's routed layout against the pending list, and its final netlist against the patched RTL
+eco-check-flow: $(ECO_STAGE_STAMP)
+	python3 scripts/check_flow.py $(ECO_FLOW_DIR)/12_functional_eco.log $(ECO_FLOW_DIR)/reports/functional_eco_drc.rpt \
+	    $(ECO_FLOW_DIR)/reports/functional_eco_limits.rpt
+eco-equiv: $(ECO_STAGE_STAMP)
+	@EQUIV_DESIGN=eco/design.json $(EQUIV_CMD) $(ECO_SYNTH_DIR) $(ECO_FLOW_DIR)/cru_final.v $(ECO_DIR)/equiv
+
+# The patched testbench on the patched RTL at the other sizes, and release 1.1's testbench on the patched RTL
+eco-bench: $(ECO_SRC_STAMP)
+	BENCH_SRC=$(ECO_SRC) BENCH_BUILD=$(ECO_DIR)/bench/192 scripts/bench.sh verilator 192
+	BENCH_SRC=$(ECO_SRC) BENCH_BUILD=$(ECO_DIR)/bench/384 scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"
+eco-bench-1.1: $(ECO_SRC_STAMP)
+	@rm -rf $(ECO_DIR)/src_1.1 && mkdir -p $(ECO_DIR)/src_1.1 && cp -r $(ECO_SRC)/rtl model tb $(ECO_DIR)/src_1.1/
+	BENCH_SRC=$(ECO_DIR)/src_1.1 BENCH_BUILD=$(ECO_DIR)/bench/1.1 scripts/bench.sh verilator default
+
+# The project's checks on the ECO layout
+eco-checks: $(ECO_STAGE_STAMP)
+	$(MAKE) -k checks ROUTED_DEF=$(ECO_FLOW_DIR)/12_functional_eco.def FINAL_NETLIST=$(ECO_FLOW_DIR)/cru_final.v \
+	    CHECKS_DIR=$(ECO_DIR)/checks RESET_XCHECK_SRC=$(ECO_SRC)
+
 # Final netlist against the RTL
 equiv: $(11_eco_STAMP)
 	@$(EQUIV_CMD) $(SYNTH_DIR) $(FLOW_DIR)/cru_final.v $(EQUIV_DIR)
@@ -203,6 +298,10 @@ ci: build-link macro-views macro-views-cases check-flow-cases power-classes-case
 	$(SIGNOFF_CMD) run signoff/cru.toml --early $(FLOW_DIR)/7_place.def --out build/signoff/ci-early
 	$(MAKE) check-floorplan
 	$(MAKE) views-cases
+	$(MAKE) eco-route
+	$(MAKE) eco-check-flow
+	$(SIGNOFF_CMD) run signoff/cru_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 4
+	$(MAKE) eco-equiv
 
 # Whole sign-off from a clean checkout to GDS, then the project's own checks of the targets it does not measure
 # The run's verdict is make's exit status; the own checks and views still run after a failed verdict.

@@ -3,6 +3,8 @@
 #
 # usage: scripts/bench.sh [verilator|simulator] [default|192] [run ...]
 # "simulator" runs the command in SIM_CMD, which tools/tools.mk sets.
+# BENCH_SRC names another folder with rtl/, model/ and tb/ (the patched sources of an ECO), and BENCH_BUILD
+# another build folder.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -13,7 +15,8 @@ shift $(( $# >= 2 ? 2 : $# ))
 
 period_ns=0.909
 threads=${BENCH_THREADS:-4}
-build=build/bench/${simulator}_${regs}
+src=${BENCH_SRC:-.}
+build=${BENCH_BUILD:-build/bench/${simulator}_${regs}}
 clock_gate=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # run lists
@@ -31,13 +34,13 @@ fi
 mkdir -p "$build"
 files=$build/files.f
 {
-  ls rtl/*_pkg.sv
-  ls rtl/*.sv | grep -v '_pkg\.sv$'
+  ls "$src"/rtl/*_pkg.sv
+  ls "$src"/rtl/*.sv | grep -v '_pkg\.sv$'
   ls macros/*.v
   echo "$clock_gate"
-  echo model/cru_model_pkg.sv
-  echo tb/cru_bench_pkg.sv
-  echo tb/cru_tb.sv
+  echo "$src"/model/cru_model_pkg.sv
+  echo "$src"/tb/cru_bench_pkg.sv
+  echo "$src"/tb/cru_tb.sv
 } > "$files"
 
 # The project's runs also check the reader counts and the vector store queue inside the unit

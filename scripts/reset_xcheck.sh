@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=${RESET_XCHECK_WORK:-build/checks/reset_xcheck}
+src=${RESET_XCHECK_SRC:-.}
 clock_gate=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 fail() {
@@ -22,8 +23,8 @@ fi
 mkdir -p "$work"
 files=$work/files.f
 {
-  ls rtl/*_pkg.sv
-  ls rtl/*.sv | grep -v '_pkg\.sv$'
+  ls "$src"/rtl/*_pkg.sv
+  ls "$src"/rtl/*.sv | grep -v '_pkg\.sv$'
   ls macros/*.v
   echo "$clock_gate"
   echo scripts/reset_xcheck_tb.sv
@@ -31,7 +32,7 @@ files=$work/files.f
 while read -r file; do
   [ -f "$file" ] || fail "no file $file"
 done < "$files"
-[ "$(grep -c '^rtl/' "$files")" -gt 1 ] || fail "no RTL in rtl/"
+[ "$(grep -c 'rtl/' "$files")" -gt 1 ] || fail "no RTL in $src/rtl/"
 
 # Simulate from an unknown state in four states
 echo "reset_xcheck: simulating $(wc -l < "$files") files from an all-X start"
