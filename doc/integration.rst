@@ -285,14 +285,26 @@ bits (record 20: 1,816 cycles, 10,992 bits, no mismatch).
 Configuration
 -------------
 
-The four configuration registers (weak threshold, stall limit, forced
-interval, estimator flush) are written in band, as a CSR write in slot 0 of a
-rename bundle with ``ren_csr`` high. Send a CSR write only with no older
-instruction in flight. The new value then applies to the bundle's own slots
-and to every later bundle, and no older bundle sees it. After reset every
-register holds its reset value and a flush of the estimator runs. The
-registers, their values and the flush timing are in *Buncrana-CRU
-interface*, section Configuration registers.
+The five configuration registers (weak threshold, stall limit, forced
+interval, estimator flush and, from release 1.2, stall release) are written
+in band, as a CSR write in slot 0 of a rename bundle with ``ren_csr`` high.
+Send a CSR write only with no older instruction in flight. The new value then
+applies to the bundle's own slots and to every later bundle, and no older
+bundle sees it. After reset every register holds its reset value and a flush
+of the estimator runs. The registers, their values and the flush timing are
+in *Buncrana-CRU interface*, section Configuration registers.
+
+The stall release (register 4, value bits 7:0, reset 255) sets the level at
+which a throttle stall drops. Once ``ren_stall`` has risen because the
+unprotected weak branches exceed the stall limit, it stays high until their
+number has fallen to the lower of the stall limit and the stall release. To
+use it, write register 4 with a value below the stall limit, for example 8
+with the reset limit of 16, so that a stall lasts until half of the
+unprotected branches have resolved. Writing it in the same quiet window as the
+limit, in either order, is enough. Software that never writes register 4, or
+writes it at or above the limit, gets release 1.1's throttle cycle for cycle.
+Release 1.1 ignores a write to register 4, so the same boot code runs on both
+releases.
 
 Power
 -----

@@ -389,10 +389,11 @@ Throttle
    the stall release (configuration register 4), or to the limit if that is
    lower, so that ``ren_stall`` does not
    toggle every few cycles while the total hovers at the limit. The ring keeps
-   the stall state H in one flop. Its next value is formed from the same
-   totals as the limit compare, with a second compare of each against the
-   release, so the stall still rises in the cycle after the total crosses the
-   limit. At its reset value of 255 the release never holds a stall on its
+   the stall state H in one flop and compares the totals against one level:
+   the limit, or, while H is set and the release is below the limit, the
+   release. The level comes from registers alone and is ready early in the
+   cycle, so the late totals still meet a single compare, and the stall still
+   rises in the cycle after the total crosses the limit. At its reset value of 255 the release never holds a stall on its
    own, and in functional operation the unit behaves as release 1.1.
 
 Allocation cap

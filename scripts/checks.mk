@@ -39,10 +39,11 @@ utilization: $(5_scan_STAMP) $(11_eco_STAMP)
 	$(call run_check,python3 scripts/utilization.py --start $(SCAN_DEF) --final $(ROUTED_DEF) $(LEF_ARGS) \
 	    --max-instances 100000,utilization)
 
-# Scan shift through the 12 chains of the final netlist
+# Scan shift through the 12 chains of the final netlist, whose lengths differ by at most SCAN_SPREAD flops
+SCAN_SPREAD ?= 1
 scan-shift: $(11_eco_STAMP)
 	$(call run_check,python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LEF_ARGS) $(MACRO_MODELS) \
-	    --work $(CHECKS_DIR)/scan_shift,scan_shift)
+	    --spread $(SCAN_SPREAD) --work $(CHECKS_DIR)/scan_shift,scan_shift)
 
 # Outputs after a reset from an unknown state, in four states
 reset-xcheck:

@@ -481,8 +481,8 @@ def run(args):
     if plain:
         say(f"{len(plain)} flops or latches are not scan flops, for example {plain[0]}")
         failed = True
-    if max(lengths) - min(lengths) > 1:
-        say("the chains differ by more than one flop")
+    if max(lengths) - min(lengths) > args.spread:
+        say(f"the chains differ by more than {args.spread} flops")
         failed = True
     cache = {}
     wrong_enable = 0
@@ -603,6 +603,7 @@ def main():
     parser.add_argument("netlist", help="gate-level netlist after scan stitching, or a DEF to write it from")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", type=int, default=12)
+    parser.add_argument("--spread", type=int, default=1, help="most flops by which two chains may differ")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--liberty", default=None, help="folder of the kit's Liberty files")
     parser.add_argument("--macro-model", action="append", default=[])
