@@ -6,6 +6,8 @@ set -u -o pipefail
 release=${1:?release RTL folder or git revision}
 synth_dir=${2:?synthesis folder}
 threads=${EQUIV_THREADS:-4}
+constants=${EQUIV_CONSTANTS:-scan_en: 0}
+mode_keys=${EQUIV_MODE_KEYS:-mode: replace}
 budget_s=${EQUIV_BUDGET_S:-1200}
 started=$SECONDS
 
@@ -107,8 +109,8 @@ quote_list() {
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: $(quote_list "${libraries[@]}")"
   echo "clock: $(quote_list "${clock_ports[@]}")"
-  echo "constants: {scan_en: 0}"
-  echo "mode: replace"
+  echo "constants: {$constants}"
+  printf '%s\n' "$mode_keys"
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "hints: ['$stages']"
