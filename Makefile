@@ -179,11 +179,23 @@ eco-bench-1.1: $(ECO_SRC_STAMP)
 	@rm -rf $(ECO_DIR)/src_1.1 && mkdir -p $(ECO_DIR)/src_1.1 && cp -r $(ECO_SRC)/rtl model tb $(ECO_DIR)/src_1.1/
 	BENCH_SRC=$(ECO_DIR)/src_1.1 BENCH_BUILD=$(ECO_DIR)/bench/1.1 scripts/bench.sh verilator default
 
+# Picture of the ECO layout with the added cells marked
+.PHONY: eco-image
+eco-image: runs/cru_eco.png
+runs/cru_eco.png: $(ECO_STAGE_STAMP)
+	@mkdir -p runs
+	IMAGE_DEF=$(ECO_FLOW_DIR)/12_functional_eco.def IMAGE_FILE=$(ECO_FLOW_DIR)/12_functional_eco.png \
+	    IMAGE_MARK=$(ECO_FLOW_DIR)/reports/functional_eco_changes.tsv $(VIEW_CMD) flow/image.tcl \
+	    > $(ECO_FLOW_DIR)/image.log 2>&1 < /dev/null
+	$(PALETTE_CMD) $(ECO_FLOW_DIR)/12_functional_eco.png $@
+
 # The project's checks on the ECO layout. The nine new flops join the chains where they land, so the chains may
 # differ by nine flops more than in release 1.1.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECK_VARS := ROUTED_DEF=$(ECO_FLOW_DIR)/12_functional_eco.def FINAL_NETLIST=$(ECO_FLOW_DIR)/cru_final.v \
+    CHECKS_DIR=$(ECO_CHECKS_DIR) RESET_XCHECK_SRC=$(ECO_SRC) SCAN_SPREAD=10 SIGNOFF_NAME=cru_eco
 eco-checks: $(ECO_STAGE_STAMP)
-	$(MAKE) -k checks ROUTED_DEF=$(ECO_FLOW_DIR)/12_functional_eco.def FINAL_NETLIST=$(ECO_FLOW_DIR)/cru_final.v \
-	    CHECKS_DIR=$(ECO_DIR)/checks RESET_XCHECK_SRC=$(ECO_SRC) SCAN_SPREAD=10
+	$(MAKE) -k checks $(ECO_CHECK_VARS)
 
 # Final netlist against the RTL
 equiv: $(11_eco_STAMP)
@@ -305,20 +317,33 @@ ci: build-link macro-views macro-views-cases check-flow-cases power-classes-case
 	$(SIGNOFF_CMD) run signoff/cru_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 4
 	$(MAKE) eco-equiv
 
-# Whole sign-off from a clean checkout to GDS, then the project's own checks of the targets it does not measure
-# The run's verdict is make's exit status; the own checks and views still run after a failed verdict.
+# Whole sign-off of release 1.2 from a clean checkout: release 1.1's layout, the functional ECO on it and its stream,
+# sign-off of the ECO configuration, then the project's own checks of the targets it does not measure and the hand-off
+# views, all on the ECO layout. The run's verdict is make's exit status; the own checks and views still run after a
+# failed verdict.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
-signoff: build-link macro-views final
+.PHONY: signoff-1.1
+signoff: build-link macro-views final eco-final
+	@status=0; \
+	$(SIGNOFF_CMD) run signoff/cru_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks power-classes worst-endpoints $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k views views-check views-arcs VIEW_RELEASE=1.2 || status=1; \
+	exit $$status
+
+# The same for release 1.1's layout, its configuration and its views (build/views_1.1)
+signoff-1.1: build-link macro-views final
 	@status=0; \
 	$(SIGNOFF_CMD) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks power-classes worst-endpoints views views-check views-arcs || status=1; \
+	$(MAKE) -k checks power-classes worst-endpoints || status=1; \
+	$(MAKE) -k views views-check views-arcs VIEW_RELEASE=1.1 || status=1; \
 	exit $$status
 
 include scripts/checks.mk
 
-# Hand-off views, with every report of the project's checks. A check that fails still leaves its report.
+# Hand-off views, with every report of the project's checks on the same layout. A check that fails still leaves its
+# report.
 VIEW_REPORTS := clock_layers vt_mix utilization clock_tree
-$(CHECKS_DIR)/%.txt: $(11_eco_STAMP)
-	-$(MAKE) $(subst _,-,$*)
 include flow/views.mk
+$(VIEW_CHECKS_DIR)/%.txt: $(VIEW_STAGE_STAMP)
+	-$(MAKE) $(subst _,-,$*) $(VIEW_CHECK_VARS)

@@ -19,6 +19,19 @@ if {[info exists ::env(IMAGE_LAYERS)]} {
         gui::set_display_controls "Layers/$layer" visible true
     }
 }
+# Mark the cells that IMAGE_MARK lists as added, for the picture of an ECO
+if {[info exists ::env(IMAGE_MARK)]} {
+    set marks [open $::env(IMAGE_MARK)]
+    set marked 0
+    while {[gets $marks line] >= 0} {
+        lassign [split $line \t] kind name
+        if {$kind ne "added"} continue
+        select -type Inst -name $name -highlight 0
+        incr marked
+    }
+    close $marks
+    puts "image: $marked cells marked"
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]

@@ -1,7 +1,34 @@
 # Hand-off views of the routed block
 
+# Release whose routed layout the views describe: 1.2, the functional ECO's layout, by default; VIEW_RELEASE=1.1
+# builds release 1.1's views from its repaired layout into folders of their own.
+VIEW_RELEASE ?= 1.2
+ifeq ($(VIEW_RELEASE),1.1)
+VIEW_STAGE := 11_eco
+VIEW_STAGE_KEY := $(VIEW_STAGE_KEY)
+VIEW_STAGE_STAMP := $(VIEW_STAGE_STAMP)
+VIEW_FINAL_KEY := $(FINAL_KEY)
+VIEW_FINAL_STAMP := $(FINAL_STAMP)
+VIEW_FLOW_DIR := $(FLOW_DIR)
+VIEW_TOP_RTL := rtl/cru.sv
+VIEW_CHECK_VARS :=
+VIEWS_DIR := build/views_1.1
+VIEWS_WORK := build/views_1.1_work
+else ifeq ($(VIEW_RELEASE),1.2)
+VIEW_STAGE := 12_functional_eco
+VIEW_STAGE_KEY := $(ECO_STAGE_KEY)
+VIEW_STAGE_STAMP := $(ECO_STAGE_STAMP)
+VIEW_FINAL_KEY := $(ECO_FINAL_KEY)
+VIEW_FINAL_STAMP := $(ECO_FINAL_STAMP)
+VIEW_FLOW_DIR := $(ECO_FLOW_DIR)
+VIEW_TOP_RTL := $(ECO_SRC)/rtl/cru.sv
+VIEW_CHECK_VARS := $(ECO_CHECK_VARS)
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
+else
+$(error VIEW_RELEASE is 1.1 or 1.2, not '$(VIEW_RELEASE)')
+endif
+VIEW_CHECKS_DIR := $(if $(VIEW_CHECK_VARS),$(ECO_CHECKS_DIR),build/checks)
 VIEWS_THREADS ?= 4
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
@@ -20,7 +47,7 @@ views_origin = commit $(views_commit), $(1), view key $(2)
 # One session of the views script: name, view, file, further settings.
 # The header line is taken from the stamp under construction.
 view_session = VIEW=$(2) VIEW_FILE=$(3) VIEW_HEADER="Buncrana-CRU $(notdir $(3)): $$(cat $@.part)" $(4) \
-    RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(VIEWS_WORK) FLOW_THREADS=$(VIEWS_THREADS) \
+    RESULTS_DIR=$(VIEW_FLOW_DIR) REPORTS_DIR=$(VIEWS_WORK) FLOW_THREADS=$(VIEWS_THREADS) VIEW_STAGE=$(VIEW_STAGE) \
     /usr/bin/time -f "views: $(1) took %e s, peak %M kB" -o $(VIEWS_WORK)/$(1).time \
     $(PNR_CMD) flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
     || { tail -n 30 $(VIEWS_WORK)/$(1).log; echo "views: $(1) failed, see $(VIEWS_WORK)/$(1).log"; exit 1; }; \
@@ -33,26 +60,26 @@ VIEW_NAMES :=
 
 # LEF abstract
 VIEW_lef_FILE := cru.lef
-VIEW_lef_KEY := $(call digest,$(VIEW_SCRIPT),$(11_eco_KEY) $(value PNR_CMD) lef)
+VIEW_lef_KEY := $(call digest,$(VIEW_SCRIPT),$(VIEW_STAGE_KEY) $(value PNR_CMD) lef)
 VIEW_lef_STAMP := $(VIEWS_WORK)/lef.stamp.$(VIEW_lef_KEY)
 VIEW_NAMES += lef
-$(VIEW_lef_STAMP): $(11_eco_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
+$(VIEW_lef_STAMP): $(VIEW_STAGE_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: LEF abstract"
 	@rm -f $(VIEWS_WORK)/lef.stamp.*
-	@echo "$(call views_origin,layout 11_eco $(11_eco_KEY),$(VIEW_lef_KEY))" > $@.part
+	@echo "$(call views_origin,layout $(VIEW_STAGE) $(VIEW_STAGE_KEY),$(VIEW_lef_KEY))" > $@.part
 	@$(call view_session,lef,abstract,$(VIEWS_DIR)/cru.lef)
 	@mv $@.part $@
 
 # Timing models, one corner a session: with both loaded the fast model takes the slow clock-to-output
 define model_rule
 VIEW_lib_$(1)_FILE := cru_$(1).lib
-VIEW_lib_$(1)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS) $$(VIEW_SDC),$$(11_eco_KEY) $$(value PNR_CMD) lib $(1))
+VIEW_lib_$(1)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS) $$(VIEW_SDC),$$(VIEW_STAGE_KEY) $$(value PNR_CMD) lib $(1))
 VIEW_lib_$(1)_STAMP := $$(VIEWS_WORK)/lib_$(1).stamp.$$(VIEW_lib_$(1)_KEY)
 VIEW_NAMES += lib_$(1)
-$$(VIEW_lib_$(1)_STAMP): $$(11_eco_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
+$$(VIEW_lib_$(1)_STAMP): $$(VIEW_STAGE_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
 	@echo "views: timing model at $(1)"
 	@rm -f $$(VIEWS_WORK)/lib_$(1).stamp.*
-	@echo "$$(call views_origin,layout 11_eco $$(11_eco_KEY) at $(1) in func mode from $$(VIEW_SDC),$$(VIEW_lib_$(1)_KEY))" > $$@.part
+	@echo "$$(call views_origin,layout $$(VIEW_STAGE) $$(VIEW_STAGE_KEY) at $(1) in func mode from $$(VIEW_SDC),$$(VIEW_lib_$(1)_KEY))" > $$@.part
 	@$$(call view_session,lib_$(1),model,$$(VIEWS_DIR)/cru_$(1).lib,VIEW_CORNER=$(1) VIEW_SDC=$$(VIEW_SDC))
 	@mv $$@.part $$@
 endef
@@ -61,13 +88,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(corner))))
 # Constraints of each mode, as sign-off reads them
 define constraints_rule
 VIEW_sdc_$(1)_FILE := cru_$(1).sdc
-VIEW_sdc_$(1)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS),$$(11_eco_KEY) $$(value PNR_CMD) sdc $(1))
+VIEW_sdc_$(1)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS),$$(VIEW_STAGE_KEY) $$(value PNR_CMD) sdc $(1))
 VIEW_sdc_$(1)_STAMP := $$(VIEWS_WORK)/sdc_$(1).stamp.$$(VIEW_sdc_$(1)_KEY)
 VIEW_NAMES += sdc_$(1)
-$$(VIEW_sdc_$(1)_STAMP): $$(11_eco_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
+$$(VIEW_sdc_$(1)_STAMP): $$(VIEW_STAGE_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
 	@echo "views: constraints of $(1) mode"
 	@rm -f $$(VIEWS_WORK)/sdc_$(1).stamp.*
-	@echo "$$(call views_origin,layout 11_eco $$(11_eco_KEY) in $(1) mode,$$(VIEW_sdc_$(1)_KEY))" > $$@.part
+	@echo "$$(call views_origin,layout $$(VIEW_STAGE) $$(VIEW_STAGE_KEY) in $(1) mode,$$(VIEW_sdc_$(1)_KEY))" > $$@.part
 	@$$(call view_session,sdc_$(1),constraints,$$(VIEWS_DIR)/cru_$(1).sdc,VIEW_MODE=$(1))
 	@mv $$@.part $$@
 endef
@@ -75,37 +102,37 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call constraints_rule,$(mode))))
 
 # Layout stream. GDS has no comment, so its origin stands in the manifest only.
 VIEW_gds_FILE := cru.gds
-VIEW_gds_KEY := $(call digest,,$(FINAL_KEY) gds)
+VIEW_gds_KEY := $(call digest,,$(VIEW_FINAL_KEY) gds)
 VIEW_gds_STAMP := $(VIEWS_WORK)/gds.stamp.$(VIEW_gds_KEY)
 VIEW_NAMES += gds
-$(VIEW_gds_STAMP): $(FINAL_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
+$(VIEW_gds_STAMP): $(VIEW_FINAL_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: GDS"
 	@rm -f $(VIEWS_WORK)/gds.stamp.*
-	@echo "$(call views_origin,stream $(FINAL_KEY) of layout 11_eco $(11_eco_KEY),$(VIEW_gds_KEY))" > $@.part
-	@cp $(FLOW_DIR)/cru.gds $(VIEWS_DIR)/cru.gds.part && mv $(VIEWS_DIR)/cru.gds.part $(VIEWS_DIR)/cru.gds
+	@echo "$(call views_origin,stream $(VIEW_FINAL_KEY) of layout $(VIEW_STAGE) $(VIEW_STAGE_KEY),$(VIEW_gds_KEY))" > $@.part
+	@cp $(VIEW_FLOW_DIR)/cru.gds $(VIEWS_DIR)/cru.gds.part && mv $(VIEWS_DIR)/cru.gds.part $(VIEWS_DIR)/cru.gds
 	@mv $@.part $@
 
 # Scan-inserted netlist and parasitics of the routed block
 VIEW_netlist_FILE := cru.v
-VIEW_netlist_KEY := $(call digest,,$(11_eco_KEY) netlist)
+VIEW_netlist_KEY := $(call digest,,$(VIEW_STAGE_KEY) netlist)
 VIEW_netlist_STAMP := $(VIEWS_WORK)/netlist.stamp.$(VIEW_netlist_KEY)
 VIEW_NAMES += netlist
-$(VIEW_netlist_STAMP): $(11_eco_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
+$(VIEW_netlist_STAMP): $(VIEW_STAGE_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: netlist"
 	@rm -f $(VIEWS_WORK)/netlist.stamp.*
-	@echo "$(call views_origin,layout 11_eco $(11_eco_KEY),$(VIEW_netlist_KEY))" > $@.part
-	@$(call view_copy,//,$(FLOW_DIR)/cru_final.v,$(VIEWS_DIR)/cru.v)
+	@echo "$(call views_origin,layout $(VIEW_STAGE) $(VIEW_STAGE_KEY),$(VIEW_netlist_KEY))" > $@.part
+	@$(call view_copy,//,$(VIEW_FLOW_DIR)/cru_final.v,$(VIEWS_DIR)/cru.v)
 	@mv $@.part $@
 
 VIEW_spef_FILE := cru.spef
-VIEW_spef_KEY := $(call digest,,$(11_eco_KEY) spef)
+VIEW_spef_KEY := $(call digest,,$(VIEW_STAGE_KEY) spef)
 VIEW_spef_STAMP := $(VIEWS_WORK)/spef.stamp.$(VIEW_spef_KEY)
 VIEW_NAMES += spef
-$(VIEW_spef_STAMP): $(11_eco_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
+$(VIEW_spef_STAMP): $(VIEW_STAGE_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
 	@echo "views: parasitics"
 	@rm -f $(VIEWS_WORK)/spef.stamp.*
-	@echo "$(call views_origin,layout 11_eco $(11_eco_KEY),$(VIEW_spef_KEY))" > $@.part
-	@$(call view_copy,//,$(FLOW_DIR)/11_eco.spef,$(VIEWS_DIR)/cru.spef)
+	@echo "$(call views_origin,layout $(VIEW_STAGE) $(VIEW_STAGE_KEY),$(VIEW_spef_KEY))" > $@.part
+	@$(call view_copy,//,$(VIEW_FLOW_DIR)/$(VIEW_STAGE).spef,$(VIEWS_DIR)/cru.spef)
 	@mv $@.part $@
 
 # Grade script
@@ -122,17 +149,17 @@ $(VIEW_grade_STAMP): grade/aging.tcl | $(VIEWS_DIR) $(VIEWS_WORK)
 
 # Reports of the project's checks: by default those that the checks folder holds.
 # Set VIEW_REPORTS to all of VIEW_CHECKS to make the views wait for every report.
-VIEW_REPORTS ?= $(foreach report,$(VIEW_CHECKS),$(if $(wildcard $(CHECKS_DIR)/$(report).txt),$(report)))
+VIEW_REPORTS ?= $(foreach report,$(VIEW_CHECKS),$(if $(wildcard $(VIEW_CHECKS_DIR)/$(report).txt),$(report)))
 define report_rule
 VIEW_report_$(1)_FILE := reports/$(1).txt
-VIEW_report_$(1)_KEY := $$(call digest,$$(CHECKS_DIR)/$(1).txt,report $(1))
+VIEW_report_$(1)_KEY := $$(call digest,$$(VIEW_CHECKS_DIR)/$(1).txt,report $(1))
 VIEW_report_$(1)_STAMP := $$(VIEWS_WORK)/report_$(1).stamp.$$(VIEW_report_$(1)_KEY)
 VIEW_NAMES += report_$(1)
-$$(VIEW_report_$(1)_STAMP): $$(CHECKS_DIR)/$(1).txt | $$(VIEWS_DIR)/reports $$(VIEWS_WORK)
+$$(VIEW_report_$(1)_STAMP): $$(VIEW_CHECKS_DIR)/$(1).txt | $$(VIEWS_DIR)/reports $$(VIEWS_WORK)
 	@echo "views: report $(1)"
 	@rm -f $$(VIEWS_WORK)/report_$(1).stamp.*
-	@echo "$$(call views_origin,$$(CHECKS_DIR)/$(1).txt,$$(VIEW_report_$(1)_KEY))" > $$@.part
-	@cp $$(CHECKS_DIR)/$(1).txt $$(VIEWS_DIR)/reports/$(1).txt
+	@echo "$$(call views_origin,$$(VIEW_CHECKS_DIR)/$(1).txt,$$(VIEW_report_$(1)_KEY))" > $$@.part
+	@cp $$(VIEW_CHECKS_DIR)/$(1).txt $$(VIEWS_DIR)/reports/$(1).txt
 	@mv $$@.part $$@
 endef
 $(foreach report,$(VIEW_REPORTS),$(eval $(call report_rule,$(report))))
@@ -160,7 +187,8 @@ ARCS_STAMP := $(VIEWS_WORK)/arcs.stamp.$(ARCS_KEY)
 $(ARCS_STAMP): $(foreach corner,$(VIEW_CORNERS),$(VIEW_lib_$(corner)_STAMP)) $(VIEW_lef_STAMP) $(VIEW_spef_STAMP)
 	@echo "views: model arcs against the block"
 	@rm -f $(VIEWS_WORK)/arcs.stamp.*
-	@RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(VIEWS_WORK) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
+	@RESULTS_DIR=$(VIEW_FLOW_DIR) REPORTS_DIR=$(VIEWS_WORK) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEW_STAGE=$(VIEW_STAGE) \
 	    VIEW_SDC=$(VIEW_SDC) ARCS_CORNERS="$(VIEW_CORNERS)" \
 	    $(PNR_CMD) scripts/compare_arcs.tcl > $(VIEWS_WORK)/arcs.log 2>&1 \
 	    || { tail -n 30 $(VIEWS_WORK)/arcs.log; echo "views: arcs failed, see $(VIEWS_WORK)/arcs.log"; exit 1; }
@@ -177,7 +205,7 @@ views-arcs: $(ARCS_STAMP)
 
 # Abstract and models against the routed layout and the RTL
 views-check: views
-	python3 scripts/check_views.py --lef $(VIEWS_DIR)/cru.lef --def $(FLOW_DIR)/11_eco.def --rtl rtl/cru.sv \
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/cru.lef --def $(VIEW_FLOW_DIR)/$(VIEW_STAGE).def --rtl $(VIEW_TOP_RTL) \
 	    $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/cru_$(corner).lib) --sdc $(VIEWS_DIR)/cru_func.sdc
 
 # The same check on small hand-made views: the good one must pass and every broken one fail

@@ -6,6 +6,11 @@ set view $::env(VIEW)
 set view_file $::env(VIEW_FILE)
 set header $::env(VIEW_HEADER)
 set sdc constraints/cru.sdc
+# Routed stage that the views describe: release 1.1's repaired layout unless told otherwise
+set stage 11_eco
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne ""} {
+    set stage $::env(VIEW_STAGE)
+}
 
 # Put the header line above what the tool wrote, then move the file into place
 proc finish_view {written comment} {
@@ -22,15 +27,15 @@ proc finish_view {written comment} {
 
 # Open the routed block with one corner's views and the routed parasitics
 proc open_routed {corner} {
-    open_stage 11_eco $corner
-    read_spef [file join $::results 11_eco.spef]
+    open_stage $::stage $corner
+    read_spef [file join $::results $::stage.spef]
     report_parasitic_annotation
 }
 
 switch -- $view {
     abstract {
         # Abstract over every layer in use
-        read_db [file join $results 11_eco.odb]
+        read_db [file join $results $stage.odb]
         set written [file join $reports cru.lef]
         write_abstract_lef -bloat_occupied_layers $written
 

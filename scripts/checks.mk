@@ -50,16 +50,17 @@ reset-xcheck:
 	$(call run_check,RESET_XCHECK_WORK=$(CHECKS_DIR)/reset_xcheck scripts/reset_xcheck.sh,reset_xcheck)
 
 # Power by class and the free-clock registers' workload activity, from sign-off's power table
-SIGNOFF_POWER := build/signoff/cru/power
+SIGNOFF_NAME ?= cru
+SIGNOFF_POWER := build/signoff/$(SIGNOFF_NAME)/power
 .PHONY: power-classes
 power-classes:
 	$(call run_check,python3 scripts/power_classes.py --table $(SIGNOFF_POWER)/instances.tsv --netlist $(FINAL_NETLIST) \
-	    --activity build/signoff/cru/activity/activity.tcl,power_classes)
+	    --activity build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl,power_classes)
 
 # Ten worst setup endpoints at SS and hold endpoints at FF of each mode, from sign-off's timing tables
 .PHONY: worst-endpoints
 worst-endpoints:
-	$(call run_check,python3 scripts/worst_endpoints.py build/signoff/cru/timing,worst_endpoints)
+	$(call run_check,python3 scripts/worst_endpoints.py build/signoff/$(SIGNOFF_NAME)/timing,worst_endpoints)
 
 # Proof by induction that the decoded zero flags equal the registered ones of the gated counters before them
 .PHONY: zero-flag-proof

@@ -98,7 +98,11 @@ if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
 
 # Load the routed block with its parasitics, or the model in a wrapper that has the block's ports
 if {$side eq "block"} {
-    open_stage 11_eco $corner
+    set stage 11_eco
+    if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne ""} {
+        set stage $::env(VIEW_STAGE)
+    }
+    open_stage $stage $corner
     read_spef [file join $views cru.spef]
 
     set ports {}
