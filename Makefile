@@ -123,6 +123,23 @@ $(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log || true
 	@touch $@
 
+# Patched synthesized netlist: release 1.1's synthesized netlist with the changed registers' input cones of the new
+# synthesis, the netlist that sign-off's equivalence compares the ECO layout with (signoff/cru_eco.toml). The whole new
+# synthesis restructures logic that the patch leaves alone, and against the layout's release 1.1 logic the proof
+# left 13 reader-delta next states undecided (record 22); the project's equivalence (make eco-equiv) proves the ECO
+# layout's netlist against the patched RTL itself.
+ECO_PATCHED_KEY := $(call digest,scripts/eco_netlist.py,$(ECO_SYNTH_KEY) $(SYNTH_KEY) $(ECO_CHANGED))
+ECO_PATCHED_STAMP := $(ECO_SYNTH_DIR)/patched.stamp.$(ECO_PATCHED_KEY)
+$(ECO_PATCHED_STAMP): $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
+	@echo "eco: patched synthesized netlist"
+	@rm -f $(ECO_SYNTH_DIR)/patched.stamp.*
+	@python3 scripts/eco_netlist.py $(NETLIST) $(ECO_SYNTH_DIR)/cru.v $(ECO_SYNTH_DIR)/registers.tsv \
+	    $(ECO_SYNTH_DIR)/cru_patched.v --changed $(ECO_CHANGED) --liberty $(ECO_LIBERTY) \
+	    --report $(ECO_SYNTH_DIR)/patched_changes.tsv > $(ECO_SYNTH_DIR)/patched.log 2>&1 \
+	    || { cat $(ECO_SYNTH_DIR)/patched.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/patched.log
+	@touch $@
+
 # Target netlist: the routed netlist with the changed registers' cones of the new synthesis
 ECO_TARGET_KEY := $(call digest,scripts/eco_netlist.py,$(ECO_SYNTH_KEY) $(11_eco_KEY) $(ECO_CHANGED))
 ECO_TARGET_STAMP := $(ECO_FLOW_DIR)/target.stamp.$(ECO_TARGET_KEY)
@@ -160,9 +177,9 @@ $(ECO_FINAL_STAMP): $(ECO_STAGE_STAMP)
 
 .PHONY: eco-src eco-synth eco-route eco-final eco-check-flow eco-equiv eco-bench eco-bench-1.1 eco-checks
 eco-src: $(ECO_SRC_STAMP)
-eco-synth: $(ECO_SYNTH_STAMP)
-eco-route: $(ECO_STAGE_STAMP)
-eco-final: $(ECO_FINAL_STAMP)
+eco-synth: $(ECO_SYNTH_STAMP) $(ECO_PATCHED_STAMP)
+eco-route: $(ECO_STAGE_STAMP) $(ECO_PATCHED_STAMP)
+eco-final: $(ECO_FINAL_STAMP) $(ECO_PATCHED_STAMP)
 
 # The ECO's routed layout against the pending list, and its final netlist against the patched RTL
 eco-check-flow: $(ECO_STAGE_STAMP)
@@ -178,6 +195,17 @@ eco-bench: $(ECO_SRC_STAMP)
 eco-bench-1.1: $(ECO_SRC_STAMP)
 	@rm -rf $(ECO_DIR)/src_1.1 && mkdir -p $(ECO_DIR)/src_1.1 && cp -r $(ECO_SRC)/rtl model tb $(ECO_DIR)/src_1.1/
 	BENCH_SRC=$(ECO_DIR)/src_1.1 BENCH_BUILD=$(ECO_DIR)/bench/1.1 scripts/bench.sh verilator default
+
+# Hand-made mutants of the new logic against the patched testbench, and the list check's failing case
+.PHONY: eco-mutants eco-mutants-cases
+eco-mutants: $(ECO_SRC_STAMP)
+	@mkdir -p $(ECO_CHECKS_DIR) && set -o pipefail && \
+	    python3 scripts/eco_mutants.py --src $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 2 --threads 4 \
+	    2>&1 | tee $(ECO_CHECKS_DIR)/eco_mutants.txt
+eco-mutants-cases: $(ECO_SRC_STAMP)
+	python3 scripts/eco_mutants.py --check-only --src $(ECO_SRC) --work $(ECO_DIR)/mutants_cases
+	! python3 scripts/eco_mutants.py --check-only --list tests/cases/eco_mutants/missing_text.tsv --src $(ECO_SRC) \
+	    --work $(ECO_DIR)/mutants_cases
 
 # Picture of the ECO layout with the added cells marked
 .PHONY: eco-image
@@ -313,6 +341,7 @@ ci: build-link macro-views macro-views-cases check-flow-cases power-classes-case
 	$(MAKE) check-floorplan
 	$(MAKE) views-cases
 	$(MAKE) eco-route
+	$(MAKE) eco-mutants-cases
 	$(MAKE) eco-check-flow
 	$(SIGNOFF_CMD) run signoff/cru_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 4
 	$(MAKE) eco-equiv
@@ -327,7 +356,7 @@ SIGNOFF_FLAGS ?= --record
 signoff: build-link macro-views final eco-final
 	@status=0; \
 	$(SIGNOFF_CMD) run signoff/cru_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks power-classes worst-endpoints $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k checks power-classes worst-endpoints eco-mutants $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) -k views views-check views-arcs VIEW_RELEASE=1.2 || status=1; \
 	exit $$status
 

@@ -2,8 +2,13 @@ include = "signoff/cru.limits.toml"
 design = "eco/design.json"
 patience = 10
 
+# synth is the patched RTL's synthesis as patched into release 1.1's synthesized netlist: the whole resynthesis
+# (build/eco/synth/cru.v) with only the changed registers' input cones taken into 1.1's netlist, as the ECO stage
+# takes them into the routed one. Against the whole resynthesis, whose logic outside the change is restructured, the
+# equivalence proof left 13 reader-delta next states undecided (record 22). The rtl check and the project's own
+# equivalence (make eco-equiv) compare the ECO layout's netlist with the patched RTL itself.
 [files]
-synth = "build/eco/synth/cru.v"
+synth = "build/eco/synth/cru_patched.v"
 def = "build/eco/flow/12_functional_eco.def"
 gds = "build/eco/flow/cru.gds"
 
