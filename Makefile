@@ -200,7 +200,7 @@ eco-bench-1.1: $(ECO_SRC_STAMP)
 .PHONY: eco-mutants eco-mutants-cases
 eco-mutants: $(ECO_SRC_STAMP)
 	@mkdir -p $(ECO_CHECKS_DIR) && set -o pipefail && \
-	    python3 scripts/eco_mutants.py --src $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 2 --threads 4 \
+	    python3 scripts/eco_mutants.py --src $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 3 --threads 4 \
 	    2>&1 | tee $(ECO_CHECKS_DIR)/eco_mutants.txt
 eco-mutants-cases: $(ECO_SRC_STAMP)
 	python3 scripts/eco_mutants.py --check-only --src $(ECO_SRC) --work $(ECO_DIR)/mutants_cases
@@ -223,7 +223,14 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CHECK_VARS := ROUTED_DEF=$(ECO_FLOW_DIR)/12_functional_eco.def FINAL_NETLIST=$(ECO_FLOW_DIR)/cru_final.v \
     CHECKS_DIR=$(ECO_CHECKS_DIR) RESET_XCHECK_SRC=$(ECO_SRC) SCAN_SPREAD=10 SIGNOFF_NAME=cru_eco
 eco-checks: $(ECO_STAGE_STAMP)
-	$(MAKE) -k checks $(ECO_CHECK_VARS)
+	$(MAKE) -k checks eco-check-floorplan $(ECO_CHECK_VARS)
+
+# The floorplan check on the routed ECO layout, with the chains' allowed spread
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO_STAGE_STAMP)
+	@mkdir -p $(ECO_CHECKS_DIR) && set -o pipefail && \
+	    python3 scripts/check_floorplan.py $(ECO_FLOW_DIR)/12_functional_eco.def --chain-spread 10 \
+	    2>&1 | tee $(ECO_CHECKS_DIR)/check_floorplan.txt
 
 # Final netlist against the RTL
 equiv: $(11_eco_STAMP)
@@ -356,7 +363,7 @@ SIGNOFF_FLAGS ?= --record
 signoff: build-link macro-views final eco-final
 	@status=0; \
 	$(SIGNOFF_CMD) run signoff/cru_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks power-classes worst-endpoints eco-mutants $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) -k checks eco-check-floorplan power-classes worst-endpoints eco-mutants $(ECO_CHECK_VARS) || status=1; \
 	$(MAKE) -k views views-check views-arcs VIEW_RELEASE=1.2 || status=1; \
 	exit $$status
 

@@ -183,6 +183,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "config.tcl"))
     parser.add_argument("--grade", default=os.path.join(ROOT, "grade", "aging.tcl"))
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="most flops by which the chains may differ (release 1.2's ECO flops join where they land)")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -384,7 +386,7 @@ def main():
         if not ended or length == 0:
             broken.append(chain)
         lengths.append(length)
-    checker.check("scan chains", not broken and len(seen) == len(flops) and max(lengths) - min(lengths) <= 1,
+    checker.check("scan chains", not broken and len(seen) == len(flops) and max(lengths) - min(lengths) <= arguments.chain_spread,
                   "%d chains of %d to %d flops, %d of %d flops chained%s" % (chains, min(lengths), max(lengths), len(seen), len(flops),
                                                                              ", broken: %s" % broken if broken else ""))
 
