@@ -200,7 +200,7 @@ eco-bench-1.1: $(ECO_SRC_STAMP)
 .PHONY: eco-mutants eco-mutants-cases
 eco-mutants: $(ECO_SRC_STAMP)
 	@mkdir -p $(ECO_CHECKS_DIR) && set -o pipefail && \
-	    python3 scripts/eco_mutants.py --src $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 3 --threads 4 \
+	    python3 scripts/eco_mutants.py --src $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 6 --threads 2 \
 	    2>&1 | tee $(ECO_CHECKS_DIR)/eco_mutants.txt
 eco-mutants-cases: $(ECO_SRC_STAMP)
 	python3 scripts/eco_mutants.py --check-only --src $(ECO_SRC) --work $(ECO_DIR)/mutants_cases

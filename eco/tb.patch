@@ -1,6 +1,6 @@
 --- a/tb/cru_tb.sv
 +++ b/tb/cru_tb.sv
-@@ -1698,6 +1698,427 @@
+@@ -1698,6 +1698,473 @@
      drain_and_check();
    endtask
  
@@ -317,6 +317,51 @@
 +    quiesce();
 +  endtask
 +
++  // Allocation cap alone, with the total above the release but not above the limit: the cap stall must not set
++  // the throttle's stall state, so ren_stall falls as soon as the cap ends
++  task automatic cap_between_case();
++    int tag_owner, tag_last, tag_head;
++    int needed = REGS - 64;
++    int fives = (needed - 1) / 5;
++    int tags [$];
++    longint limit;
++    progress("allocation cap alone, total between the release and the limit");
++    wait_free(REGS - 40);
++    set_throttle(8, 1);
++    fill_ring_noting_head(tag_owner, tag_last, tag_head);
++    tags.push_back(tag_last);
++
++    // three pairs past the pins at the cap
++    for (int bundle = 0; bundle < fives; bundle++)
++      void'(send(make("ddddd.")));
++    repeat (needed - 5 * fives)
++      void'(send(make("d.....")));
++    repeat (3)
++      tags.push_back(send(make("bb....")));
++    void'(send(make("iiiiii")));
++    wait_transfer(tags[3]);
++    wait_cycles(30);
++    foreach (tags[i])
++      expected_total += note_unprotected(tags[i]);
++    expected_held = 0;
++    check_total("cap alone");
++    low_phase(cycle_count + 1);
++    check_stall(1, "cap alone, total between the release and the limit");
++    if (model.live_count() != 32 || model.allocations[model.open_id] < REGS - 64 || expected_total != 7)
++      core.error($sformatf("cycle %0d: cap alone: %0d live IDs, %0d allocations, %0d unprotected, not 32, %0d and 7",
++                           cycle_count, model.live_count(), model.allocations[model.open_id], expected_total, REGS - 64));
++
++    release_tag(tag_head);
++    limit = cycle_count + 200;
++    while (model.live_count() == 32 && cycle_count < limit)
++      @(posedge core_clk);
++    wait_cycles(20);
++    low_phase(cycle_count + 1);
++    check_stall(0, "cap released, total above the release and never above the limit");
++    recover_held(tag_owner, 0, "restore of the open checkpoint");
++    quiesce();
++  endtask
++
 +  // Full ring past the limit
 +  task automatic ring_full_case(int limit, int value, string pattern, int pairs, int excess, string name);
 +    int tag_owner, tag_last;
@@ -413,6 +458,7 @@
 +
 +    cap_case(1);
 +    cap_case(0);
++    cap_between_case();
 +
 +    ring_full_case(4, 1, "bbiiii", 5, 8, "bound of limit plus 8 with release 1");
 +    ring_full_case(250, 240, "bb....", 128, 8, "limit 250, total past 255, release 240");
@@ -428,7 +474,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1727,6 +2148,10 @@
+@@ -1727,6 +2194,10 @@
          cycle_limit = 30000;
          test_stress();
        end
