@@ -328,13 +328,18 @@ Release 1.2 review
 ------------------
 
 The stall release and the throttle's stall state were reviewed before the RTL
-patch, by a reviewer who had only the specification and the interface. It
-worked through release below, equal to and above the limit, release 0 and
+patch, from the specification and the interface alone. The review worked
+through release below, equal to and above the limit, release 0 and
 255, limit 0 and 255, a write to register 1 or 4 while a stall is held, a
 recovery during a held stall, the allocation cap in the same cycles, a reset
 in mid-stall with the first bundle after it, and the bound of limit + 8. All
 of these gave one outcome that a testbench can check, and the bound holds.
 The faults below are in the wording, in the scan chains and in the targets.
+After the patch, a hand-made mutant in which the allocation cap's stall also
+sets the stall state survived the release test, because each of its cap
+cases held a throttle stall as well; the test now has a case with the cap
+alone and the total between the release and the limit, which catches it
+(record 22).
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +361,7 @@ The faults below are in the wording, in the scan chains and in the targets.
        release has been at or above the limit since reset. The chain lengths
        of the release 1.2 layout are stated in the integration notes.
      - patched ``+test=release``; release 1.1 testbench on the patched RTL;
-       ``make eco-scan-shift``
+       scan shift of ``make eco-checks`` (record 22)
    * - E2
      - "``ren_stall`` is high in the next cycle whenever H is 1" can be read
        as the flop's output, one cycle later than the limit compare.
@@ -390,4 +395,4 @@ The faults below are in the wording, in the scan chains and in the targets.
        the 40 um2 left under the cell area limit of 12,930 um2.
      - low
      - The specification says that the area limit binds first.
-     - the ECO record
+     - record 22 (128 cells, 9.2 um2)

@@ -13,8 +13,9 @@ typical-only SRAM views are estimates.
 Views
 -----
 
-You build the views from the routed layout with ``make views``, which writes
-them to ``build/views``. ``make signoff`` builds them too, after the whole
+You build the views from the routed layout of release 1.2, the ECO layout,
+with ``make views``, which writes them to ``build/views``; ``make views
+VIEW_RELEASE=1.1`` builds release 1.1's into ``build/views_1.1``. ``make signoff`` builds them too, after the whole
 sign-off run and the project's checks. A view is made again only when its
 inputs change, and the set takes about half a minute once the layout is
 routed.
@@ -68,7 +69,7 @@ that it fails on each of them.
 
 ``make views-arcs`` times each model in a wrapper against the routed block
 at six inputs and six outputs, with the same constraints and the grade. The
-figures below are from record 20, on release 1.1's layout.
+figures below are from record 22, on release 1.2's layout.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +161,8 @@ and ``ren_stall`` sit in the west half near their logic, up to 189 um from
 their pins, so those outputs spend part of the 517 ps left inside the block
 on wire; the input registers of ``ren_dst_arch``, ``ren_dst_new`` and
 ``ren_dst_old`` sit up to 173 um from theirs, in the same way (``make
-port-paths`` on release 1.1's layout, record 20). They meet their budgets
-with the rest of the block.
+port-paths`` on release 1.1's layout, record 20; the ECO of release 1.2
+moved no cell). They meet their budgets with the rest of the block.
 
 Clock
 -----
@@ -170,13 +171,14 @@ Clock
 to M7 carries it from the south pin up the middle to a central point, and an
 H-tree on M5 to M7 spreads it to regions whose leaf trees reach the
 registers. Clock gates at the head of register groups stop the clock of
-9,055 of the 10,800 flops while their group cannot change. The macros take
+9,055 of the 10,809 flops while their group cannot change; the nine flops
+that release 1.2 added run on the free clock. The macros take
 their clock 7 to 14 ps ahead of the flops' mean, which needs nothing from
 you. Clock nets inside the block are held to 60 ps of transition at SS, and
 the pin must be driven with a slope inside that limit. The figures below are
-on the routed parasitics of release 1.1's layout (``make clock-tree``,
-record 20), without derates and, in the second column, with the
-constraints' derates.
+on the routed parasitics of release 1.2's layout (``make clock-tree`` on the
+ECO layout, record 22; every figure equals release 1.1's of record 20),
+without derates and, in the second column, with the constraints' derates.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +216,7 @@ other units to the mean insertion of this table at each corner.
 Hold margin
 -----------
 
-The block meets hold at FF with 7.7 ps to spare in both modes (record 20,
+The block meets hold at FF with 7.7 ps to spare in both modes (record 22,
 sign-off timer, with the grade's 1.113 derate on clock cells and 8 ps of
 uncertainty). Keep a margin of your own at the top as well. Timed flat, with
 the chip's wires and clock around it, hold inside a block of this kind was 4
@@ -271,16 +273,25 @@ no test logic in this block.
 
    * - chains
      - scan flops
-   * - 0 to 11
+   * - 0 and 3 to 11
      - 900 each
+   * - 1
+     - 908: eight new flops of release 1.2 (the stall release register)
+   * - 2
+     - 901: one new flop of release 1.2 (the stall state)
 
 The scan flops (``SDFH*``) feed the chain from their inverting output, so a
-chain inverts the shifted data once for each flop. With 900 flops in every
-chain, a bit leaves each chain as it entered (release 1.0.1 had chains of
-927 and 928 flops, and its 927-flop chains inverted). The chain order comes
-with the scan-inserted netlist. ``make scan-shift`` shifts random data
-through every chain of the routed netlist and compares it with the expected
-bits (record 20: 1,816 cycles, 10,992 bits, no mismatch).
+chain inverts the shifted data once for each flop. A bit leaves each chain
+of an even length as it entered, and chain 2, of 901 flops, inverts it. In
+release 1.1 every chain held 900 flops and none inverted. Release 1.2's ECO
+stitched each new flop into the chain of the nearest flop on the free
+clock, just ahead of it, rather than rebalancing the chains, because that
+would have moved start cells' scan wiring across the block; the longest
+chain takes 8 more shift cycles than release 1.1's. The chain order comes
+with the scan-inserted netlist. ``make scan-shift`` (``make eco-checks`` for
+the ECO layout) shifts random data through every chain of the routed
+netlist and compares it with the expected bits (record 22: 1,832 cycles,
+11,175 bits, no mismatch).
 
 Configuration
 -------------
@@ -318,8 +329,9 @@ reads through copies without it. The drop of the chip grid down to the pins
 adds to that figure, so the chip's own budget must leave room for it.
 
 Power at TT with the activity of the testbench's workload run, on the
-routed parasitics of release 1.1's layout (sign-off's power step, split by
-``scripts/power_classes.py``, record 20), is below. The macros' figures are
+routed parasitics of release 1.2's layout (sign-off's power step, split by
+``scripts/power_classes.py``, record 22), is below; release 1.1's was
+51.167 mW (record 20). The macros' figures are
 the specification's, and the cells' figures leave out glitches, because the
 activity comes from a simulation without cell delays.
 
@@ -331,22 +343,22 @@ activity comes from a simulation without cell delays.
      - instances
      - power
    * - flops
-     - 10,800
+     - 10,809
      - 10.0 mW
    * - clock tree buffers and clock gates
      - 947
      - 6.7 mW
    * - logic, with the repair buffers and port buffers
-     - 84,321
+     - 84,397
      - 10.7 mW
    * - hold cells
-     - 3,406
+     - 3,405
      - 0.4 mW
    * - SRAM macros (specification, and the nets they drive)
      - 15
      - 23.5 mW
    * - all
-     - 99,489
+     - 99,573
      - 51.2 mW, of which 0.23 mW leakage
 
 What rests on typical-only views
@@ -375,29 +387,43 @@ ones that shape the core's design are these:
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.1 is signed off on the
-layout that the Makefile builds: ``signoff run --release`` ended in SIGNOFF
-PASS, and so did ``make signoff`` from a clean checkout (record 20). Every figure in these
-notes is of that layout unless it names another run.
+Nothing is open in ``signoff/pending``. Release 1.2 is the ECO layout that
+the Makefile builds on release 1.1's: its sign-off run with ``--record``
+passed every check once its configuration named the patched synthesized
+netlist (record 22), and its release run and ``make signoff`` from a clean
+checkout are record 23. Every figure in these notes is of that layout unless
+it names another run.
 
 Noted, and not open:
 
-* Two mutants survive the locked testbench and are equivalent: the W2
-  region filter, and a tag copy's gate enabled in every cycle. Sign-off's
-  mutant step proved the second equivalent in the release run of record 20;
-  in the ``make signoff`` run beside it its proof ended without a verdict,
-  and it is listed as a survivor there, as it was in record 18. Two more survive
-  the testbench and are killed by the project's reset check (28 of 30
-  caught, and 19 or 18 of 20 in control, record 20).
+* The stall state's setup path is the block's worst, +18.9 ps at SS, and
+  ``ren_stall``'s is +29.1 ps; both start at the resolve pipeline's
+  checkpoint IDs (record 22).
+* The chains hold 900 to 908 flops and chain 2 inverts (see Scan).
+* The two documents still word the end of an allocation-cap stall
+  differently: *Buncrana-CRU interface* waits for a free ID and free rows,
+  the specification's summary only for a free ID (*Buncrana-CRU design
+  review*, finding E5). Release 1.2 leaves the cap as it was; the interface
+  is the one to follow.
+* Sign-off's mutant draw lands on no line of the release 1.2 patch, so 11
+  hand-made mutants of the new logic run against the patched testbench
+  (``make eco-mutants``). One, the allocation cap's stall setting the stall
+  state, survived the first run and is caught by a case added to the release
+  test (record 22); the rerun of the whole list is in record 23.
+* Survivors of sign-off's mutant step: the W2 region filter's bound, which is
+  equivalent; and two that the project's reset check kills (28 of 30 caught
+  and 19 of 20 in control, record 22). A tag copy's gate enabled in every
+  cycle, a survivor in one run of record 20, was proved equivalent in record
+  22's run.
 * The induction proof of the checkpoint ring against its form before its
   registers moved into their blocks does not close (``make
   module-equiv-proof``); the map's and the zero flags' proofs close.
 * The spread of flop insertion at SS is 32.4 ps (see Clock).
-* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 20)
+* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 22)
   and leaves out the rules that stock blocks also break.
 * The output registers of ``vd_*`` and ``ren_stall`` sit up to 189 um from
   their pins, and the ``ren_dst_*`` input registers up to 173 um (see Port
   budgets).
 * Paths through the SRAM macros, and the macros' power, rest on their
   typical-only views and the specification's macro power: sign-off notes
-  them as estimates (record 20).
+  them as estimates (record 22).

@@ -1,6 +1,86 @@
 Buncrana-CRU release notes
 ==========================
 
+Version 1.2
+-----------
+
+Version 1.2 is the commit whose subject is "Release Buncrana-CRU 1.2". It
+adds configuration register 4, the stall release, and the throttle's stall
+state (*Buncrana-CRU interface*, sections Configuration registers and
+Throttle; *Buncrana-CRU specification*, section Release 1.2), as a
+functional ECO on release 1.1's routed and repaired layout.
+
+The reason: the core's rename stage asked for a programmable release level
+on the throttle. In release 1.1 a throttle stall drops as soon as the count
+of unprotected weak branches falls to the stall limit, and rises again with
+the next bundle that adds a weak branch, so ``ren_stall`` can toggle every
+few cycles near the limit. With a release level below the limit, a stall,
+once raised, lasts until enough of those branches have resolved. With the
+release at or above the limit, as after reset, the unit behaves as release
+1.1 cycle for cycle, so software that never writes register 4 sees no
+change.
+
+How it was made, with its records:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - step
+     - where and what it gave
+   * - The change written into the specification and the interface, and
+       reviewed case by case before the RTL patch
+     - *Buncrana-CRU design review*, section Release 1.2 review: six
+       findings, five fixed in the wording and covered by tests, one (the
+       allocation cap's wording) left as noted there
+   * - RTL, model and testbench changes as patches in ``eco/``, applied by
+       ``make eco-src`` to copies; ``rtl/``, ``model/``, ``tb/``,
+       ``constraints/`` and release 1.1's stage scripts unchanged
+     - release 1.1's routed and repaired DEF still builds byte for byte
+       (MD5 2747345d526a8d25d54618ed286705ac, record 22)
+   * - The ECO stage (``flow/functional_eco.tcl``) on release 1.1's routed
+       database: the changed registers' input cones of the patched RTL's
+       synthesis, the dead cells swept, new cells placed with every start
+       cell held, the new flops stitched into the nearest chain and
+       clocked from their neighbour's leaf, repair held to the changed
+       cones, incremental routing and fill
+     - 128 cells added (nine of them the new flops), 44 removed, none
+       resized or moved, 389 nets rerouted (record 22); five earlier
+       attempts and what each decided are record 21
+   * - Its own sign-off configuration, ``signoff/cru_eco.toml``, with the
+       locked limits, the patched RTL and testbench, the patched
+       synthesized netlist, ``[frozen]`` on release 1.1's routed DEF and
+       release 1.2's goals
+     - every check passed in record 22 once the configuration named the
+       patched synthesized netlist: against the whole resynthesis the
+       equivalence proof left 13 reader-delta next states undecided
+   * - Tests: the patched testbench's release test (20 directed cases with
+       335 checks of ``ren_stall`` against the throttle rule, covering each
+       review case), 11 hand-made mutants of the new logic, the patched bench
+       at 192 and 384 registers, and release 1.1's testbench unchanged on the
+       patched RTL
+     - all pass; one mutant, the allocation cap's stall setting the stall
+       state, survived the first 19 cases and is caught by the twentieth,
+       the cap alone (record 22)
+
+Against its targets (record 22): cells added 128 (at most 300), cell area
+12,899 um2 (at most 12,930), power 51.197 mW (at most 51.5, 51.167 in 1.1),
+99,558 placed and routed instances (at most 100,000), setup +18.9 ps at SS
+and hold +7.7 ps at FF in both modes, static drop 1.43% and 1.40%, clock
+insertion 275.1 ps at SS, SLVT 10.0%, and 12 scan chains of 900 to 908
+flops shifted on the routed netlist. The release run and ``make signoff``
+from a clean checkout are record 23.
+
+What an integrator must know: register 4 and what to write to it are in
+*Buncrana-CRU integration notes*, section Configuration; the chains'
+lengths, and that chain 2 now inverts its shifted data, in section Scan.
+
+Release 1.1's layout is still built by the same Makefile: ``make final``
+builds it first on the way to the ECO, ``make signoff-1.1`` signs it off
+with ``signoff/cru.toml``, and ``make views VIEW_RELEASE=1.1`` builds its
+views into ``build/views_1.1``. Release 1.1 itself is the commit whose
+subject is "Release Buncrana-CRU 1.1".
+
 Version 1.1
 -----------
 

@@ -188,3 +188,21 @@ named in the first column.
      - 0
      - 0
      - 12,890
+   * - 21_eco_attempts
+     - 328
+     - release 1.2's ECO, attempts A to E on release 1.1's routed layout (E: a partial sign-off)
+     - +16.5 (E, sign-off)
+     - 0
+     - +1.3 (E, sign-off)
+     - 0
+     - 0
+     - 12,899
+   * - 22_stall_release_eco
+     - 328
+     - release 1.2's ECO layout: sign-off, whole, with --record (equiv then renewed on the patched synthesized netlist); own checks
+     - +18.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,899
