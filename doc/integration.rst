@@ -390,9 +390,9 @@ Open items
 Nothing is open in ``signoff/pending``. Release 1.2 is the ECO layout that
 the Makefile builds on release 1.1's: its sign-off run with ``--record``
 passed every check once its configuration named the patched synthesized
-netlist (record 22), and its release run and ``make signoff`` from a clean
-checkout are record 23. Every figure in these notes is of that layout unless
-it names another run.
+netlist (record 22), and ``signoff run --release`` ended in SIGNOFF PASS on
+it, as did ``make signoff`` from a clean checkout (record 23). Every figure
+in these notes is of that layout unless it names another run.
 
 Noted, and not open:
 
@@ -409,7 +409,7 @@ Noted, and not open:
   hand-made mutants of the new logic run against the patched testbench
   (``make eco-mutants``). One, the allocation cap's stall setting the stall
   state, survived the first run and is caught by a case added to the release
-  test (record 22); the rerun of the whole list is in record 23.
+  test (record 22); in the rerun all 11 are caught (record 23).
 * Survivors of sign-off's mutant step: the W2 region filter's bound, which is
   equivalent; and two that the project's reset check kills (28 of 30 caught
   and 19 of 20 in control, record 22). A tag copy's gate enabled in every

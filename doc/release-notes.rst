@@ -68,8 +68,13 @@ Against its targets (record 22): cells added 128 (at most 300), cell area
 99,558 placed and routed instances (at most 100,000), setup +18.9 ps at SS
 and hold +7.7 ps at FF in both modes, static drop 1.43% and 1.40%, clock
 insertion 275.1 ps at SS, SLVT 10.0%, and 12 scan chains of 900 to 908
-flops shifted on the routed netlist. The release run and ``make signoff``
-from a clean checkout are record 23.
+flops shifted on the routed netlist. ``signoff run --release`` on this
+commit ended in SIGNOFF PASS with 30 checks passed, and ``make signoff`` on
+a clean clone of it, with an empty build folder and an empty HOME, rebuilt
+release 1.1's DEF and the ECO's DEF byte for byte and ended in SIGNOFF PASS
+with 29 checks passed (a run with ``--record`` leaves the record check
+out), the project's checks, the hand-made mutants and the hand-off views
+from the ECO layout passing after it (record 23).
 
 What an integrator must know: register 4 and what to write to it are in
 *Buncrana-CRU integration notes*, section Configuration; the chains'

@@ -206,3 +206,12 @@ named in the first column.
      - 0
      - 0
      - 12,899
+   * - 23_release_1.2_signoff
+     - 328
+     - release run, whole, on the ECO layout (SIGNOFF PASS, 30 passed); make signoff and CI from a clean checkout
+     - +18.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,899

@@ -11,8 +11,8 @@ them again. It is one flat block, `cru`, on ASAP7 at 1.1 GHz (909 ps at SS,
 
 ![Routed layout](runs/cru_route.png)
 
-**Status: release 1.2, a functional ECO on release 1.1's signed-off
-layout.** Release 1.2 adds configuration register 4, the stall release: once
+**Status: release 1.2, signed off: a functional ECO on release 1.1's
+signed-off layout.** Release 1.2 adds configuration register 4, the stall release: once
 the throttle has raised `ren_stall`, the stall lasts until the unprotected
 weak branches have fallen to the lower of the stall limit and the stall
 release, so that `ren_stall` no longer toggles every few cycles near the
@@ -26,8 +26,13 @@ configuration `signoff/cru_eco.toml` with `--record` passed every check in
 record 22 but sign-off's equivalence against the whole resynthesis of the
 patched RTL, which left 13 reader-delta next states undecided; against the
 patched synthesized netlist, which the configuration now names, it passed.
-The release run and `make signoff` from a clean checkout are record 23. It
-meets every release 1.2 target: 128 cells added against 300, 12,899 um2 of
+`signoff run --release` on the release commit ended in `SIGNOFF PASS
+cru_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`
+(record 23), and `make signoff` from a clean checkout, with an empty build
+folder and an empty HOME, rebuilt release 1.1's layout and the ECO byte for
+byte and ended in `SIGNOFF PASS cru_eco: 29 passed` with every own check,
+the hand-made mutants and the hand-off views from the ECO layout passing
+after it. It meets every release 1.2 target: 128 cells added against 300, 12,899 um2 of
 cells against 12,930, 51.2 mW against 51.5 and 99,558 instances against
 100,000, with setup +18.9 ps and hold +7.7 ps, and every release 1.1 target
 still holds. `signoff/pending` is empty.
@@ -84,7 +89,7 @@ um; the FF timing model's late clock-to-output is about 8 ps optimistic.
 | throughput | 6 instructions, 12 reads, 8 completions a cycle | 6.000 instructions, 12.000 reads and 5.629 completions a cycle in the workload run, no stall of its own | the same | bench |
 | lookup latency | at most 5 cycles | 4 | 4 | bench |
 | recovery latency | at most 4 cycles | 3 | 3 | bench |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the new logic's own: 10 of 11, and the survivor caught by a new case (record 23 for the rerun) | 28 of 30, 19 of 20 | 22 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the new logic's own 11 of 11 (one survivor of the first run caught by a new case) | 28 of 30, 19 of 20 | 23 |
 | hold cells (no limit) | | 2,993 | 2,994 | 22 |
 
 Figures name the record in `runs/` that produced them; "bench" figures come
@@ -111,8 +116,9 @@ zero-flag checks. For release 1.2 it then builds the ECO through its
 detailed route (`make eco-route`), runs the failing case of the hand-made
 mutant list, the router and slack checks of the ECO layout, sign-off's
 lock, design and bench on the ECO configuration, and the equivalence of the
-ECO layout's netlist with the patched RTL (`make eco-equiv`). Its time on a
-clean clone with an empty HOME is given in record 23.
+ECO layout's netlist with the patched RTL (`make eco-equiv`). On a clean
+clone with an empty HOME it took 27.9 min, beside the release run and a
+whole `make signoff` (record 23).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.1's
 layout, the ECO on it and its GDS. It then runs the whole sign-off of the
@@ -128,7 +134,8 @@ running them all. `make signoff-1.1` does the same for release 1.1's layout
 and configuration (`signoff/cru.toml`), with its views in
 `build/views_1.1`. `SIGNOFF_JOBS` (default 6, as in record 12) sets
 sign-off's cores: with six, the port audits of the two modes run side by
-side. Results go to `build/`, which the Makefile links to
+side, and the whole command took 2 h 36 min from an empty build folder
+beside the release run (record 23). Results go to `build/`, which the Makefile links to
 `/var/cache/buncrana-cru/build`. A stage reruns only when the content of its
 inputs changes.
 
