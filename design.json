@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=recovery",
       "+test=throttle",
+      "+test=release",
       "+test=reset",
       "+test=estimator",
       "+test=weak",

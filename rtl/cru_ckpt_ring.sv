@@ -86,6 +86,7 @@ module cru_ckpt_ring
   // configuration
   logic [4:0]               weak_threshold_q;
   logic [7:0]               stall_limit_q;
+  logic [7:0]               stall_release_q;
   logic [8:0]               forced_interval_q;
   logic [8:0]               interval_value;
 
@@ -127,6 +128,7 @@ module cru_ckpt_ring
   logic [1:0]               unprotected_count;
   logic [BRANCH_LANES-1:0]  unprotected;
   logic [UNPROTECTED_W-1:0] limit;
+  logic                     stall_hold_q;
   logic [2:0]               over_limit;
   logic                     recover_over_limit;
   logic                     resolve_any;
@@ -172,6 +174,7 @@ module cru_ckpt_ring
     if (rst) begin
       weak_threshold_q <= WEAK_THRESHOLD_RESET;
       stall_limit_q <= STALL_LIMIT_RESET;
+      stall_release_q <= STALL_RELEASE_RESET;
       forced_interval_q <= FORCED_INTERVAL_MAX;
       flush_start <= 1'b0;
     end else begin
@@ -180,6 +183,9 @@ module cru_ckpt_ring
       end
       if (csr_write && csr_number == CSR_STALL_LIMIT) begin
         stall_limit_q <= csr_value[7:0];
+      end
+      if (csr_write && csr_number == CSR_STALL_RELEASE) begin
+        stall_release_q <= csr_value[7:0];
       end
       if (csr_write && csr_number == CSR_FORCED_INTERVAL) begin
         forced_interval_q <= interval_value;
@@ -463,8 +469,16 @@ module cru_ckpt_ring
     assign older_total_q[id] = older_q;
   end
 
+  // A held stall drops only at the lower of limit and release. The level comes from registers alone, so that the
+  // late totals still meet a single compare.
+  always_comb begin
+    limit = UNPROTECTED_W'(stall_limit_q);
+    if (stall_hold_q && stall_release_q < stall_limit_q) begin
+      limit = UNPROTECTED_W'(stall_release_q);
+    end
+  end
+
   // compare the total before the decision adds arrive
-  assign limit = UNPROTECTED_W'(stall_limit_q);
   assign over_limit[0] = total_base > limit;
   assign over_limit[1] = total_base >= limit;
   assign over_limit[2] = total_base + 1'b1 >= limit;
@@ -480,6 +494,15 @@ module cru_ckpt_ring
       throttle_stall = recover_over_limit;
     end
     throttle_stall = throttle_stall & ~rst;
+  end
+
+  // throttle stall state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_hold_q <= 1'b0;
+    end else begin
+      stall_hold_q <= throttle_stall;
+    end
   end
 
   // stall on a full ring at the allocation cap

@@ -42,8 +42,10 @@ package cru_pkg;
   localparam logic [ARCH_W-1:0] CSR_STALL_LIMIT = 5'd1;
   localparam logic [ARCH_W-1:0] CSR_FORCED_INTERVAL = 5'd2;
   localparam logic [ARCH_W-1:0] CSR_ESTIMATOR_FLUSH = 5'd3;
+  localparam logic [ARCH_W-1:0] CSR_STALL_RELEASE = 5'd4;
   localparam logic [4:0] WEAK_THRESHOLD_RESET = 5'd8;
   localparam logic [7:0] STALL_LIMIT_RESET = 8'd16;
+  localparam logic [7:0] STALL_RELEASE_RESET = 8'd255;
   localparam logic [8:0] FORCED_INTERVAL_MAX = 9'd256;
 
   // vector store

@@ -22,7 +22,7 @@ clock_gate=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 # run lists
 if [ $# -eq 0 ]; then
   if [ "$regs" = default ]; then
-    set -- "+test=workload" "+test=recovery" "+test=throttle" "+test=reset" "+test=estimator" \
+    set -- "+test=workload" "+test=recovery" "+test=throttle" "+test=release" "+test=reset" "+test=estimator" \
            "+test=weak" "+test=capacity" "+test=reclaim" "+test=stress +seed=1" "+test=stress +seed=2" \
            "+test=stress +seed=3"
   else
