@@ -3,6 +3,11 @@
 include tools/tools.mk
 
 PHYS_REGS ?= 328
+
+# Speed grade that synthesis and layout close: 1200 (833 ps) from release 1.3. The constraints read it as CRU_GRADE;
+# sign-off's configurations set it in their modes.
+GRADE ?= 1200
+export CRU_GRADE := $(GRADE)
 CACHE := /var/cache/buncrana-cru/build
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
@@ -17,7 +22,7 @@ FLOW_COMMON := flow/load.tcl flow/config.tcl flow/kit.tcl
 # Its stamp is named by a digest of its own inputs and of the stage before it.
 digest = $(shell { $(foreach file,$(1),echo '$(file)'; cat '$(file)';) echo '$(2)'; } 2>/dev/null | sha256sum | cut -c1-16)
 
-SYNTH_KEY := $(call digest,$(RTL) tools/synth.tcl flow/kit.tcl $(CONSTRAINTS),$(value SYNTH_CMD) PHYS_REGS=$(PHYS_REGS))
+SYNTH_KEY := $(call digest,$(RTL) tools/synth.tcl flow/kit.tcl $(CONSTRAINTS),$(value SYNTH_CMD) PHYS_REGS=$(PHYS_REGS) GRADE=$(GRADE))
 SYNTH_STAMP := $(SYNTH_DIR)/stamp.$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/cru.v
 
@@ -88,9 +93,10 @@ $(SYNTH_STAMP): | $(SYNTH_DIR)
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
 	@touch $@
 
-# Release 1.2: a functional ECO on release 1.1's routed layout. The RTL, model and testbench patches in eco/ are
-# applied to copies; synthesis of the patched RTL gives the changed registers' cones, and the ECO stage brings them
-# into 11_eco's database.
+# Functional ECO on the routed layout (11_eco). The change stands as patches in eco/, which make applies to copies of
+# rtl/, model/ and tb/, and ECO_CHANGED names the changed registers; synthesis of the patched RTL gives their cones,
+# and the ECO stage brings them into the routed database. Release 1.3 carries no patch, so these targets stop at
+# eco-src until the next change adds one.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -100,11 +106,14 @@ ECO_SRC_STAMP := $(ECO_DIR)/src.stamp.$(ECO_SRC_KEY)
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_CHANGED := ren_stall
+ECO_CHANGED ?=
+ECO_DESIGN ?= eco/design.json
 ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) \
     $(MACRO_VIEWS)
 
 $(ECO_SRC_STAMP):
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so there is no change to apply"; exit 1; }
+	@test -n "$(ECO_CHANGED)" || { echo "eco: ECO_CHANGED names no changed register"; exit 1; }
 	@echo "eco: patching copies of rtl, model and tb"
 	@rm -rf $(ECO_SRC) $(ECO_DIR)/src.stamp.*
 	@mkdir -p $(CACHE) && { test -e build || ln -s $(CACHE) build; } && mkdir -p $(ECO_SRC)
@@ -112,7 +121,7 @@ $(ECO_SRC_STAMP):
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@
 
-ECO_RTL_KEY := $(call digest,$(RTL) eco/rtl.patch,)
+ECO_RTL_KEY := $(call digest,$(RTL) $(ECO_PATCHES),)
 ECO_SYNTH_KEY := $(call digest,tools/synth.tcl flow/kit.tcl $(CONSTRAINTS),$(ECO_RTL_KEY) $(value SYNTH_CMD) PHYS_REGS=$(PHYS_REGS))
 ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/stamp.$(ECO_SYNTH_KEY)
 $(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
@@ -123,11 +132,10 @@ $(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
 	@$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log || true
 	@touch $@
 
-# Patched synthesized netlist: release 1.1's synthesized netlist with the changed registers' input cones of the new
-# synthesis, the netlist that sign-off's equivalence compares the ECO layout with (signoff/cru_eco.toml). The whole new
-# synthesis restructures logic that the patch leaves alone, and against the layout's release 1.1 logic the proof
-# left 13 reader-delta next states undecided (record 22); the project's equivalence (make eco-equiv) proves the ECO
-# layout's netlist against the patched RTL itself.
+# Patched synthesized netlist: the layout's synthesized netlist with the changed registers' input cones of the new
+# synthesis, for the ECO configuration's equivalence. The whole new synthesis restructures logic that the patch leaves
+# alone, and against the layout's logic release 1.2's proof left 13 reader-delta next states undecided (record 22);
+# the project's equivalence (make eco-equiv) proves the ECO layout's netlist against the patched RTL itself.
 ECO_PATCHED_KEY := $(call digest,scripts/eco_netlist.py,$(ECO_SYNTH_KEY) $(SYNTH_KEY) $(ECO_CHANGED))
 ECO_PATCHED_STAMP := $(ECO_SYNTH_DIR)/patched.stamp.$(ECO_PATCHED_KEY)
 $(ECO_PATCHED_STAMP): $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
@@ -175,7 +183,7 @@ $(ECO_FINAL_STAMP): $(ECO_STAGE_STAMP)
 	    || { tail -n 30 $(ECO_FLOW_DIR)/final.log; echo "eco: final failed, see $(ECO_FLOW_DIR)/final.log"; exit 1; }
 	@touch $@
 
-.PHONY: eco-src eco-synth eco-route eco-final eco-check-flow eco-equiv eco-bench eco-bench-1.1 eco-checks
+.PHONY: eco-src eco-synth eco-route eco-final eco-check-flow eco-equiv eco-bench eco-checks
 eco-src: $(ECO_SRC_STAMP)
 eco-synth: $(ECO_SYNTH_STAMP) $(ECO_PATCHED_STAMP)
 eco-route: $(ECO_STAGE_STAMP) $(ECO_PATCHED_STAMP)
@@ -186,26 +194,12 @@ eco-check-flow: $(ECO_STAGE_STAMP)
 	python3 scripts/check_flow.py $(ECO_FLOW_DIR)/12_functional_eco.log $(ECO_FLOW_DIR)/reports/functional_eco_drc.rpt \
 	    $(ECO_FLOW_DIR)/reports/functional_eco_limits.rpt
 eco-equiv: $(ECO_STAGE_STAMP)
-	@EQUIV_DESIGN=eco/design.json $(EQUIV_CMD) $(ECO_SYNTH_DIR) $(ECO_FLOW_DIR)/cru_final.v $(ECO_DIR)/equiv
+	@EQUIV_DESIGN=$(ECO_DESIGN) $(EQUIV_CMD) $(ECO_SYNTH_DIR) $(ECO_FLOW_DIR)/cru_final.v $(ECO_DIR)/equiv
 
-# The patched testbench on the patched RTL at the other sizes, and release 1.1's testbench on the patched RTL
+# The patched testbench on the patched RTL at the other sizes
 eco-bench: $(ECO_SRC_STAMP)
 	BENCH_SRC=$(ECO_SRC) BENCH_BUILD=$(ECO_DIR)/bench/192 scripts/bench.sh verilator 192
 	BENCH_SRC=$(ECO_SRC) BENCH_BUILD=$(ECO_DIR)/bench/384 scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"
-eco-bench-1.1: $(ECO_SRC_STAMP)
-	@rm -rf $(ECO_DIR)/src_1.1 && mkdir -p $(ECO_DIR)/src_1.1 && cp -r $(ECO_SRC)/rtl model tb $(ECO_DIR)/src_1.1/
-	BENCH_SRC=$(ECO_DIR)/src_1.1 BENCH_BUILD=$(ECO_DIR)/bench/1.1 scripts/bench.sh verilator default
-
-# Hand-made mutants of the new logic against the patched testbench, and the list check's failing case
-.PHONY: eco-mutants eco-mutants-cases
-eco-mutants: $(ECO_SRC_STAMP)
-	@mkdir -p $(ECO_CHECKS_DIR) && set -o pipefail && \
-	    python3 scripts/eco_mutants.py --src $(ECO_SRC) --work $(ECO_DIR)/mutants --jobs 6 --threads 2 \
-	    2>&1 | tee $(ECO_CHECKS_DIR)/eco_mutants.txt
-eco-mutants-cases: $(ECO_SRC_STAMP)
-	python3 scripts/eco_mutants.py --check-only --src $(ECO_SRC) --work $(ECO_DIR)/mutants_cases
-	! python3 scripts/eco_mutants.py --check-only --list tests/cases/eco_mutants/missing_text.tsv --src $(ECO_SRC) \
-	    --work $(ECO_DIR)/mutants_cases
 
 # Picture of the ECO layout with the added cells marked
 .PHONY: eco-image
@@ -217,8 +211,8 @@ runs/cru_eco.png: $(ECO_STAGE_STAMP)
 	    > $(ECO_FLOW_DIR)/image.log 2>&1 < /dev/null
 	$(PALETTE_CMD) $(ECO_FLOW_DIR)/12_functional_eco.png $@
 
-# The project's checks on the ECO layout. The nine new flops join the chains where they land, so the chains may
-# differ by nine flops more than in release 1.1.
+# The project's checks on the ECO layout. New flops join the chains where they land, so the chains may differ by up to
+# ten flops.
 ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_CHECK_VARS := ROUTED_DEF=$(ECO_FLOW_DIR)/12_functional_eco.def FINAL_NETLIST=$(ECO_FLOW_DIR)/cru_final.v \
     CHECKS_DIR=$(ECO_CHECKS_DIR) RESET_XCHECK_SRC=$(ECO_SRC) SCAN_SPREAD=10 SIGNOFF_NAME=cru_eco
@@ -336,43 +330,57 @@ build-link:
 	@mkdir -p $(CACHE)
 	@test -e build || ln -s $(CACHE) build
 
-# Continuous integration: function checks, the flow at full size through routing, equivalence, early sign-off, floorplan rules
-ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases worst-endpoints-cases zero-flag-proof-cases
-	$(SIGNOFF_CMD) run signoff/cru.toml --only lock,design,bench,mutants --out build/signoff/ci -j 4
+# Hand-made mutants of the stall release against the testbench, and the list check's failing case
+.PHONY: hand-mutants hand-mutants-cases
+hand-mutants: build-link
+	@mkdir -p $(CHECKS_DIR) && set -o pipefail && \
+	    python3 scripts/hand_mutants.py --work build/hand_mutants --jobs 6 --threads 2 2>&1 | tee $(CHECKS_DIR)/hand_mutants.txt
+hand-mutants-cases: build-link
+	python3 scripts/hand_mutants.py --check-only --work build/hand_mutants_cases
+	! python3 scripts/hand_mutants.py --check-only --list tests/cases/hand_mutants/missing_text.tsv \
+	    --work build/hand_mutants_cases
+
+# Hand-off abstract against release 1.2's pins, and the check's cases
+.PHONY: abstract-compare abstract-compare-cases
+abstract-compare: views
+	$(call run_check,python3 scripts/compare_abstract.py compare $(VIEWS_DIR)/cru.lef doc/abstract_1.2_pins.tsv \
+	    --notes doc/integration.rst,abstract_compare)
+abstract-compare-cases:
+	tests/cases/compare_abstract/run.sh
+
+# Continuous integration: sign-off's function checks on both grades, the testbench at the other sizes, the flow at
+# full size through routing, equivalence, early sign-off, the floorplan rules and the failing cases of own checks
+ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases worst-endpoints-cases zero-flag-proof-cases \
+    hand-mutants-cases abstract-compare-cases
+	$(SIGNOFF_CMD) run signoff/cru_1200mhz.toml --only lock,design,bench,mutants --out build/signoff/ci -j 4
+	$(SIGNOFF_CMD) run signoff/cru.toml --only lock,design,bench --out build/signoff/ci-1100 -j 4
 	scripts/bench.sh verilator 192
 	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"
 	$(MAKE) final
 	$(MAKE) check-flow
 	$(MAKE) equiv
-	$(SIGNOFF_CMD) run signoff/cru.toml --early $(FLOW_DIR)/7_place.def --out build/signoff/ci-early
+	$(SIGNOFF_CMD) run signoff/cru_1200mhz.toml --early $(FLOW_DIR)/7_place.def --out build/signoff/ci-early
 	$(MAKE) check-floorplan
 	$(MAKE) views-cases
-	$(MAKE) eco-route
-	$(MAKE) eco-mutants-cases
-	$(MAKE) eco-check-flow
-	$(SIGNOFF_CMD) run signoff/cru_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 4
-	$(MAKE) eco-equiv
 
-# Whole sign-off of release 1.2 from a clean checkout: release 1.1's layout, the functional ECO on it and its stream,
-# sign-off of the ECO configuration, then the project's own checks of the targets it does not measure and the hand-off
-# views, all on the ECO layout. The run's verdict is make's exit status; the own checks and views still run after a
-# failed verdict.
+# Whole sign-off of release 1.3 from a clean checkout: the layout and its stream, sign-off of both grades side by side
+# with --record, then the project's own checks of the targets that sign-off does not measure and the hand-off views
+# at both grades. The verdicts are make's exit status; the own checks and views still run after a failed verdict.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
-.PHONY: signoff-1.1
-signoff: build-link macro-views final eco-final
+SIGNOFF_NAMES := cru_1200mhz cru
+signoff: build-link macro-views final
 	@status=0; \
-	$(SIGNOFF_CMD) run signoff/cru_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks eco-check-floorplan power-classes worst-endpoints eco-mutants $(ECO_CHECK_VARS) || status=1; \
-	$(MAKE) -k views views-check views-arcs VIEW_RELEASE=1.2 || status=1; \
-	exit $$status
-
-# The same for release 1.1's layout, its configuration and its views (build/views_1.1)
-signoff-1.1: build-link macro-views final
-	@status=0; \
-	$(SIGNOFF_CMD) run signoff/cru.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks power-classes worst-endpoints || status=1; \
-	$(MAKE) -k views views-check views-arcs VIEW_RELEASE=1.1 || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	    $(SIGNOFF_CMD) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$name.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for name in $(SIGNOFF_NAMES); do echo "signoff: $$name"; tail -n 3 build/signoff_$$name.log; done; \
+	$(MAKE) -k checks hand-mutants || status=1; \
+	for name in $(SIGNOFF_NAMES); do \
+	    $(MAKE) -k power-classes worst-endpoints SIGNOFF_NAME=$$name CHECKS_DIR=build/checks/$$name || status=1; \
+	done; \
+	$(MAKE) -k views views-check views-arcs abstract-compare || status=1; \
 	exit $$status
 
 include scripts/checks.mk

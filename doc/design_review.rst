@@ -387,9 +387,9 @@ alone and the total between the release and the limit, which catches it
        interface waits for a free ID and free rows, the specification's
        summary only for a free ID.
      - low
-     - None in release 1.2, because the change leaves the cap alone. It is
-       listed in the integration notes' open items.
-     - not covered
+     - Release 1.3 words the specification's summary as the interface
+       does: the stall ends once both an ID and the rows are free.
+     - wording only, the RTL and model follow the interface unchanged
    * - E6
      - 300 added cells of the block's mean size take about 42 um2, more than
        the 40 um2 left under the cell area limit of 12,930 um2.

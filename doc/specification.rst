@@ -399,7 +399,9 @@ Throttle
 Allocation cap
    A forced open also happens when the open checkpoint holds P-64 allocations,
    so that one checkpoint cannot take all free registers. When no ID is
-   free at that point, ``ren_stall`` rises and stays high until an ID frees.
+   free at that point, or a vector row that the open needs is still waiting
+   for the squash walk, ``ren_stall`` rises and stays high until both an ID
+   and the rows are free.
    The checkpoint stays open, and the three bundles already past the pins join
    it with up to 18 more allocations. The next bundle after the stall opens a
    new checkpoint. Sealing the checkpoint instead would leave those three

@@ -1,34 +1,19 @@
 # Hand-off views of the routed block
 
-# Release whose routed layout the views describe: 1.2, the functional ECO's layout, by default; VIEW_RELEASE=1.1
-# builds release 1.1's views from its repaired layout into folders of their own.
-VIEW_RELEASE ?= 1.2
-ifeq ($(VIEW_RELEASE),1.1)
+# Release 1.3's routed layout (11_eco), with timing models and constraints at both speed grades. Releases 1.1 and
+# 1.2 build their views from their own release commits.
 VIEW_STAGE := 11_eco
-VIEW_STAGE_KEY := $(VIEW_STAGE_KEY)
-VIEW_STAGE_STAMP := $(VIEW_STAGE_STAMP)
+VIEW_STAGE_KEY := $(11_eco_KEY)
+VIEW_STAGE_STAMP := $(11_eco_STAMP)
 VIEW_FINAL_KEY := $(FINAL_KEY)
 VIEW_FINAL_STAMP := $(FINAL_STAMP)
 VIEW_FLOW_DIR := $(FLOW_DIR)
 VIEW_TOP_RTL := rtl/cru.sv
 VIEW_CHECK_VARS :=
-VIEWS_DIR := build/views_1.1
-VIEWS_WORK := build/views_1.1_work
-else ifeq ($(VIEW_RELEASE),1.2)
-VIEW_STAGE := 12_functional_eco
-VIEW_STAGE_KEY := $(ECO_STAGE_KEY)
-VIEW_STAGE_STAMP := $(ECO_STAGE_STAMP)
-VIEW_FINAL_KEY := $(ECO_FINAL_KEY)
-VIEW_FINAL_STAMP := $(ECO_FINAL_STAMP)
-VIEW_FLOW_DIR := $(ECO_FLOW_DIR)
-VIEW_TOP_RTL := $(ECO_SRC)/rtl/cru.sv
-VIEW_CHECK_VARS := $(ECO_CHECK_VARS)
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
-else
-$(error VIEW_RELEASE is 1.1 or 1.2, not '$(VIEW_RELEASE)')
-endif
-VIEW_CHECKS_DIR := $(if $(VIEW_CHECK_VARS),$(ECO_CHECKS_DIR),build/checks)
+VIEW_CHECKS_DIR := build/checks
+VIEW_GRADES := 1200 1100
 VIEWS_THREADS ?= 4
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
@@ -70,35 +55,35 @@ $(VIEW_lef_STAMP): $(VIEW_STAGE_STAMP) | $(VIEWS_DIR) $(VIEWS_WORK)
 	@$(call view_session,lef,abstract,$(VIEWS_DIR)/cru.lef)
 	@mv $@.part $@
 
-# Timing models, one corner a session: with both loaded the fast model takes the slow clock-to-output
+# Timing models, one grade and corner a session: with both corners loaded the fast model takes the slow clock-to-output
 define model_rule
-VIEW_lib_$(1)_FILE := cru_$(1).lib
-VIEW_lib_$(1)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS) $$(VIEW_SDC),$$(VIEW_STAGE_KEY) $$(value PNR_CMD) lib $(1))
-VIEW_lib_$(1)_STAMP := $$(VIEWS_WORK)/lib_$(1).stamp.$$(VIEW_lib_$(1)_KEY)
-VIEW_NAMES += lib_$(1)
-$$(VIEW_lib_$(1)_STAMP): $$(VIEW_STAGE_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
-	@echo "views: timing model at $(1)"
-	@rm -f $$(VIEWS_WORK)/lib_$(1).stamp.*
-	@echo "$$(call views_origin,layout $$(VIEW_STAGE) $$(VIEW_STAGE_KEY) at $(1) in func mode from $$(VIEW_SDC),$$(VIEW_lib_$(1)_KEY))" > $$@.part
-	@$$(call view_session,lib_$(1),model,$$(VIEWS_DIR)/cru_$(1).lib,VIEW_CORNER=$(1) VIEW_SDC=$$(VIEW_SDC))
+VIEW_lib_$(1)_$(2)_FILE := cru_$(1)_$(2).lib
+VIEW_lib_$(1)_$(2)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS) $$(VIEW_SDC),$$(VIEW_STAGE_KEY) $$(value PNR_CMD) lib $(1) $(2))
+VIEW_lib_$(1)_$(2)_STAMP := $$(VIEWS_WORK)/lib_$(1)_$(2).stamp.$$(VIEW_lib_$(1)_$(2)_KEY)
+VIEW_NAMES += lib_$(1)_$(2)
+$$(VIEW_lib_$(1)_$(2)_STAMP): $$(VIEW_STAGE_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
+	@echo "views: timing model of the $(1) MHz grade at $(2)"
+	@rm -f $$(VIEWS_WORK)/lib_$(1)_$(2).stamp.*
+	@echo "$$(call views_origin,layout $$(VIEW_STAGE) $$(VIEW_STAGE_KEY) at $(2) in func mode of the $(1) MHz grade from $$(VIEW_SDC),$$(VIEW_lib_$(1)_$(2)_KEY))" > $$@.part
+	@$$(call view_session,lib_$(1)_$(2),model,$$(VIEWS_DIR)/cru_$(1)_$(2).lib,CRU_GRADE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$$(VIEW_SDC))
 	@mv $$@.part $$@
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(corner))))
+$(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(grade),$(corner)))))
 
-# Constraints of each mode, as sign-off reads them
+# Constraints of each grade and mode, as sign-off reads them
 define constraints_rule
-VIEW_sdc_$(1)_FILE := cru_$(1).sdc
-VIEW_sdc_$(1)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS),$$(VIEW_STAGE_KEY) $$(value PNR_CMD) sdc $(1))
-VIEW_sdc_$(1)_STAMP := $$(VIEWS_WORK)/sdc_$(1).stamp.$$(VIEW_sdc_$(1)_KEY)
-VIEW_NAMES += sdc_$(1)
-$$(VIEW_sdc_$(1)_STAMP): $$(VIEW_STAGE_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
-	@echo "views: constraints of $(1) mode"
-	@rm -f $$(VIEWS_WORK)/sdc_$(1).stamp.*
-	@echo "$$(call views_origin,layout $$(VIEW_STAGE) $$(VIEW_STAGE_KEY) in $(1) mode,$$(VIEW_sdc_$(1)_KEY))" > $$@.part
-	@$$(call view_session,sdc_$(1),constraints,$$(VIEWS_DIR)/cru_$(1).sdc,VIEW_MODE=$(1))
+VIEW_sdc_$(1)_$(2)_FILE := cru_$(1)_$(2).sdc
+VIEW_sdc_$(1)_$(2)_KEY := $$(call digest,$$(VIEW_SCRIPT) $$(CONSTRAINTS),$$(VIEW_STAGE_KEY) $$(value PNR_CMD) sdc $(1) $(2))
+VIEW_sdc_$(1)_$(2)_STAMP := $$(VIEWS_WORK)/sdc_$(1)_$(2).stamp.$$(VIEW_sdc_$(1)_$(2)_KEY)
+VIEW_NAMES += sdc_$(1)_$(2)
+$$(VIEW_sdc_$(1)_$(2)_STAMP): $$(VIEW_STAGE_STAMP) | $$(VIEWS_DIR) $$(VIEWS_WORK)
+	@echo "views: constraints of $(2) mode of the $(1) MHz grade"
+	@rm -f $$(VIEWS_WORK)/sdc_$(1)_$(2).stamp.*
+	@echo "$$(call views_origin,layout $$(VIEW_STAGE) $$(VIEW_STAGE_KEY) in $(2) mode of the $(1) MHz grade,$$(VIEW_sdc_$(1)_$(2)_KEY))" > $$@.part
+	@$$(call view_session,sdc_$(1)_$(2),constraints,$$(VIEWS_DIR)/cru_$(1)_$(2).sdc,CRU_GRADE=$(1) VIEW_MODE=$(2))
 	@mv $$@.part $$@
 endef
-$(foreach mode,$(VIEW_MODES),$(eval $(call constraints_rule,$(mode))))
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(eval $(call constraints_rule,$(grade),$(mode)))))
 
 # Layout stream. GDS has no comment, so its origin stands in the manifest only.
 VIEW_gds_FILE := cru.gds
@@ -180,20 +165,24 @@ $(VIEW_MANIFEST_STAMP): $(VIEW_STAMPS)
 	@cat $(VIEWS_DIR)/MANIFEST
 	@touch $@
 
-# Timing models against the block's own timing at sample ports
-ARCS_INPUTS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_lib_$(corner)_KEY)) $(VIEW_lef_KEY) $(VIEW_spef_KEY)
-ARCS_KEY := $(call digest,scripts/compare_arcs.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(VIEW_SDC),$(ARCS_INPUTS) $(value PNR_CMD))
-ARCS_STAMP := $(VIEWS_WORK)/arcs.stamp.$(ARCS_KEY)
-$(ARCS_STAMP): $(foreach corner,$(VIEW_CORNERS),$(VIEW_lib_$(corner)_STAMP)) $(VIEW_lef_STAMP) $(VIEW_spef_STAMP)
-	@echo "views: model arcs against the block"
-	@rm -f $(VIEWS_WORK)/arcs.stamp.*
-	@RESULTS_DIR=$(VIEW_FLOW_DIR) REPORTS_DIR=$(VIEWS_WORK) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
-	    VIEW_STAGE=$(VIEW_STAGE) \
-	    VIEW_SDC=$(VIEW_SDC) ARCS_CORNERS="$(VIEW_CORNERS)" \
-	    $(PNR_CMD) scripts/compare_arcs.tcl > $(VIEWS_WORK)/arcs.log 2>&1 \
-	    || { tail -n 30 $(VIEWS_WORK)/arcs.log; echo "views: arcs failed, see $(VIEWS_WORK)/arcs.log"; exit 1; }
-	@cat $(VIEWS_WORK)/arcs.txt
-	@touch $@
+# Timing models against the block's own timing at sample ports, for each grade
+define arcs_rule
+ARCS_$(1)_INPUTS := $$(foreach corner,$$(VIEW_CORNERS),$$(VIEW_lib_$(1)_$$(corner)_KEY)) $$(VIEW_lef_KEY) $$(VIEW_spef_KEY)
+ARCS_$(1)_KEY := $$(call digest,scripts/compare_arcs.tcl $$(FLOW_COMMON) $$(CONSTRAINTS) $$(VIEW_SDC),$$(ARCS_$(1)_INPUTS) $$(value PNR_CMD))
+ARCS_$(1)_STAMP := $$(VIEWS_WORK)/arcs_$(1)/arcs.stamp.$$(ARCS_$(1)_KEY)
+ARCS_STAMPS += $$(ARCS_$(1)_STAMP)
+$$(ARCS_$(1)_STAMP): $$(foreach corner,$$(VIEW_CORNERS),$$(VIEW_lib_$(1)_$$(corner)_STAMP)) $$(VIEW_lef_STAMP) $$(VIEW_spef_STAMP)
+	@echo "views: model arcs of the $(1) MHz grade against the block"
+	@mkdir -p $$(VIEWS_WORK)/arcs_$(1) && rm -f $$(VIEWS_WORK)/arcs_$(1)/arcs.stamp.*
+	@CRU_GRADE=$(1) RESULTS_DIR=$$(VIEW_FLOW_DIR) REPORTS_DIR=$$(VIEWS_WORK)/arcs_$(1) FLOW_THREADS=$$(VIEWS_THREADS) \
+	    VIEWS_DIR=$$(VIEWS_DIR) VIEW_STAGE=$$(VIEW_STAGE) VIEW_SDC=$$(VIEW_SDC) ARCS_CORNERS="$$(VIEW_CORNERS)" \
+	    $$(PNR_CMD) scripts/compare_arcs.tcl > $$(VIEWS_WORK)/arcs_$(1)/arcs.log 2>&1 \
+	    || { tail -n 30 $$(VIEWS_WORK)/arcs_$(1)/arcs.log; echo "views: arcs failed, see $$(VIEWS_WORK)/arcs_$(1)/arcs.log"; exit 1; }
+	@cat $$(VIEWS_WORK)/arcs_$(1)/arcs.txt
+	@touch $$@
+endef
+ARCS_STAMPS :=
+$(foreach grade,$(VIEW_GRADES),$(eval $(call arcs_rule,$(grade))))
 
 $(VIEWS_DIR) $(VIEWS_DIR)/reports $(VIEWS_WORK): | build-link
 	@mkdir -p $@
@@ -201,12 +190,13 @@ $(VIEWS_DIR) $(VIEWS_DIR)/reports $(VIEWS_WORK): | build-link
 .PHONY: views views-check views-arcs views-cases
 views: $(VIEW_MANIFEST_STAMP)
 
-views-arcs: $(ARCS_STAMP)
+views-arcs: $(ARCS_STAMPS)
 
 # Abstract and models against the routed layout and the RTL
 views-check: views
 	python3 scripts/check_views.py --lef $(VIEWS_DIR)/cru.lef --def $(VIEW_FLOW_DIR)/$(VIEW_STAGE).def --rtl $(VIEW_TOP_RTL) \
-	    $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/cru_$(corner).lib) --sdc $(VIEWS_DIR)/cru_func.sdc
+	    $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/cru_$(grade)_$(corner).lib)) \
+	    --sdc $(VIEWS_DIR)/cru_1200_func.sdc
 
 # The same check on small hand-made views: the good one must pass and every broken one fail
 views-cases:

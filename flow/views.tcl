@@ -89,7 +89,7 @@ switch -- $view {
         read_sdc $sdc
 
         # Stop when the inputs still have a driving cell, because the model would count it into every arc
-        set applied [file join $reports model_$corner.sdc]
+        set applied [file join $reports model_$::env(CRU_GRADE)_$corner.sdc]
         write_sdc $applied
         set handle [open $applied r]
         set text [read $handle]
@@ -101,8 +101,8 @@ switch -- $view {
         # Timing model
         report_worst_slack -max -digits 1
         report_worst_slack -min -digits 1
-        set written [file join $reports cru_$corner.lib]
-        write_timing_model -library_name cru_$corner -cell_name cru $written
+        set written [file join $reports cru_$::env(CRU_GRADE)_$corner.lib]
+        write_timing_model -library_name cru_$::env(CRU_GRADE)_$corner -cell_name cru $written
         finish_view $written "/* $header */"
     }
 
@@ -118,7 +118,7 @@ switch -- $view {
         read_sdc $sdc
 
         # Constraints as applied
-        set written [file join $reports cru_$::env(VIEW_MODE).sdc]
+        set written [file join $reports cru_$::env(CRU_GRADE)_$::env(VIEW_MODE).sdc]
         write_sdc -digits 4 $written
         finish_view $written "# $header"
     }

@@ -17,8 +17,8 @@ MACRO_MODELS := $(addprefix --macro-model ,$(wildcard macros/*.v))
 # Keep what each check prints in the checks folder
 run_check = @mkdir -p $(CHECKS_DIR) && set -o pipefail && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).txt
 
-.PHONY: checks clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck zero-flag-proof
-checks: clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck zero-flag-proof
+.PHONY: checks clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck zero-flag-proof floorplan-routed
+checks: clock-layers vt-mix clock-tree utilization scan-shift reset-xcheck zero-flag-proof floorplan-routed
 
 # Clock wire by layer, with non-leaf wire below M5 limited to pin access
 clock-layers: $(11_eco_STAMP)
@@ -34,16 +34,20 @@ clock-tree: $(11_eco_STAMP)
 	$(call run_check,CLOCK_TREE_DEF=$(ROUTED_DEF) CLOCK_TREE_WORK=$(CHECKS_DIR)/clock_tree \
 	    openroad -no_init -exit scripts/clock_tree.tcl,clock_tree)
 
-# Utilization on the floorplan and after routing, and the routed instance count of release 1.1's limit
+# Utilization on the floorplan and after routing, and the routed instance count of the 1.2 GHz grade's goal
 utilization: $(5_scan_STAMP) $(11_eco_STAMP)
 	$(call run_check,python3 scripts/utilization.py --start $(SCAN_DEF) --final $(ROUTED_DEF) $(LEF_ARGS) \
-	    --max-instances 100000,utilization)
+	    --max-instances 110000,utilization)
 
 # Scan shift through the 12 chains of the final netlist, whose lengths differ by at most SCAN_SPREAD flops
 SCAN_SPREAD ?= 1
 scan-shift: $(11_eco_STAMP)
 	$(call run_check,python3 scripts/scan_shift.py $(FINAL_NETLIST) $(LEF_ARGS) $(MACRO_MODELS) \
 	    --spread $(SCAN_SPREAD) --work $(CHECKS_DIR)/scan_shift,scan_shift)
+
+# Floorplan, keep-out, pin, orientation, layer and chain rules on the routed layout
+floorplan-routed: $(11_eco_STAMP)
+	$(call run_check,python3 scripts/check_floorplan.py $(ROUTED_DEF) --chain-spread $(SCAN_SPREAD),floorplan_routed)
 
 # Outputs after a reset from an unknown state, in four states
 reset-xcheck:

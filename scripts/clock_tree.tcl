@@ -6,7 +6,8 @@ set insertion_max 380.0
 
 # Registers on port paths must sit within this much of the mean clock arrival, from which the port budgets count:
 # 5% of the period or 30 ps on ASAP7, of which the tighter is taken
-set port_bound [expr {min(0.05 * 909.0, 30.0)}]
+set period [dict get {1100 909.0 1200 833.0} $::env(CRU_GRADE)]
+set port_bound [expr {min(0.05 * $period, 30.0)}]
 if {[info exists ::env(PORT_CLOCK_BOUND_PS)] && $::env(PORT_CLOCK_BOUND_PS) ne ""} {
     set port_bound $::env(PORT_CLOCK_BOUND_PS)
 }

@@ -131,7 +131,7 @@ if {$side eq "block"} {
 } else {
     read_lef $tech_lef
     read_lef [file join $views cru.lef]
-    read_liberty [file join $views cru_$corner.lib]
+    read_liberty [file join $views cru_$::env(CRU_GRADE)_$corner.lib]
     read_verilog $wrapper
     link_design cru_wrapper
 }

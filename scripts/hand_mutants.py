@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Hand-made mutants of release 1.2's new logic against the patched testbench.
+"""Hand-made mutants against the testbench.
 
-Each mutant of the list replaces one text, which must occur exactly once, in a copy of the patched RTL. The patched
-testbench then runs on the copy (scripts/bench.sh with BENCH_SRC), and the mutant is caught when any of its runs
+Each mutant of the list replaces one text, which must occur exactly once, in a copy of the RTL. The testbench then
+runs on the copy (scripts/bench.sh with BENCH_SRC), and the mutant is caught when any of its runs
 fails. An unmutated control copy runs first and must pass. The check passes only when the control passes and every
 mutant is caught; a list entry that does not apply, a build that fails or a bench line that cannot be read fails it.
 """
@@ -20,7 +20,7 @@ RUNS = ["+test=release", "+test=throttle", "+test=reset", "+test=recovery", "+te
 
 
 def say(text):
-    print(f"eco_mutants: {text}", flush=True)
+    print(f"hand_mutants: {text}", flush=True)
 
 
 def read_list(path):
@@ -30,16 +30,16 @@ def read_list(path):
             continue
         fields = line.rstrip("\n").split("\t")
         if len(fields) != 5:
-            raise SystemExit(f"eco_mutants: {path}:{number}: {len(fields)} columns, not 5")
+            raise SystemExit(f"hand_mutants: {path}:{number}: {len(fields)} columns, not 5")
         name, file, before, after, what = fields
         if not re.fullmatch(r"[a-z0-9_]+", name):
-            raise SystemExit(f"eco_mutants: {path}:{number}: bad name '{name}'")
+            raise SystemExit(f"hand_mutants: {path}:{number}: bad name '{name}'")
         mutants.append({"name": name, "file": file, "before": before, "after": after, "what": what})
     if not mutants:
-        raise SystemExit(f"eco_mutants: {path} lists no mutant")
+        raise SystemExit(f"hand_mutants: {path} lists no mutant")
     names = [mutant["name"] for mutant in mutants]
     if len(set(names)) != len(names):
-        raise SystemExit(f"eco_mutants: {path} repeats a name")
+        raise SystemExit(f"hand_mutants: {path} repeats a name")
     return mutants
 
 
@@ -54,39 +54,39 @@ def mutate(source, target, mutant):
         return
     path = os.path.join(target, "rtl", mutant["file"])
     if not os.path.isfile(path):
-        raise SystemExit(f"eco_mutants: {mutant['name']}: no file rtl/{mutant['file']}")
+        raise SystemExit(f"hand_mutants: {mutant['name']}: no file rtl/{mutant['file']}")
     text = open(path).read()
     count = text.count(mutant["before"])
     if count != 1:
-        raise SystemExit(f"eco_mutants: {mutant['name']}: '{mutant['before']}' occurs {count} times in "
+        raise SystemExit(f"hand_mutants: {mutant['name']}: '{mutant['before']}' occurs {count} times in "
                          f"rtl/{mutant['file']}, not once")
     open(path, "w").write(text.replace(mutant["before"], mutant["after"]))
 
 
 def run_bench(name, source, build, threads):
-    """Build and run the patched bench on one copy; returns (passed, failed, failing runs)."""
+    """Build and run the bench on one copy; returns (passed, failed, failing runs)."""
     environment = dict(os.environ, BENCH_SRC=source, BENCH_BUILD=build, BENCH_THREADS=str(threads))
     result = subprocess.run(["scripts/bench.sh", "verilator", "default", *RUNS], env=environment,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(os.path.join(os.path.dirname(build), "bench.log"), "w") as log:
         log.write(result.stdout)
     if "bench: build failed" in result.stdout:
-        raise SystemExit(f"eco_mutants: {name}: the bench did not build, see {build}/build.log")
+        raise SystemExit(f"hand_mutants: {name}: the bench did not build, see {build}/build.log")
     summary = re.findall(r"^(\d+) passed, (\d+) failed$", result.stdout, re.M)
     if not summary:
-        raise SystemExit(f"eco_mutants: {name}: no pass count in the bench's output")
+        raise SystemExit(f"hand_mutants: {name}: no pass count in the bench's output")
     passed, failed = (int(value) for value in summary[-1])
     if passed + failed != len(RUNS):
-        raise SystemExit(f"eco_mutants: {name}: {passed + failed} runs counted, {len(RUNS)} given")
+        raise SystemExit(f"hand_mutants: {name}: {passed + failed} runs counted, {len(RUNS)} given")
     failing = re.findall(r"^bench: (\S+)\s+FAIL ", result.stdout, re.M)
     return passed, failed, failing
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--list", default="eco/mutants.tsv")
-    parser.add_argument("--src", default="build/eco/src", help="patched rtl, model and tb")
-    parser.add_argument("--work", default="build/eco/mutants")
+    parser.add_argument("--list", default="tests/mutants/stall_release.tsv")
+    parser.add_argument("--src", default=".", help="folder with rtl, model and tb")
+    parser.add_argument("--work", default="build/hand_mutants")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--check-only", action="store_true", help="apply every mutant to a copy and stop")
@@ -95,7 +95,7 @@ def main():
     mutants = read_list(args.list)
     for folder in ("rtl", "model", "tb"):
         if not os.path.isdir(os.path.join(args.src, folder)):
-            raise SystemExit(f"eco_mutants: no {folder}/ in {args.src}")
+            raise SystemExit(f"hand_mutants: no {folder}/ in {args.src}")
     os.makedirs(args.work, exist_ok=True)
     for mutant in mutants:
         mutate(args.src, os.path.join(args.work, mutant["name"], "src"), mutant)
