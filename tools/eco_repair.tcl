@@ -1,7 +1,7 @@
 # Routed repair with laypnr
 
 # laypnr repairs on extracted wires, routes each round's edits and keeps only rounds that gain
-repair_routed_timing -rounds 3 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+repair_routed_timing -rounds 3 -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
     -repair_args {-few_cells} -design_args {-case_ports}
 
 # Repair the limits of the scan enable's tree too, which case analysis hides from the rounds above. Keep 5% of the
