@@ -46,7 +46,7 @@ detailed_placement
 
 # Repair setup on the legal placement, then the slews that resizing broke
 estimate_parasitics -placement
-repair_timing -setup -sequence size,swap,vt_swap,unbuffer
+repair_timing -setup -sequence size,swap,vt_swap,unbuffer -setup_margin 20
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
