@@ -1,6 +1,7 @@
 # Global routing
 
 source flow/load.tcl
+source flow/endpoint_classes.tcl
 open_stage 8_cts {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/cru.sdc
@@ -34,6 +35,8 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_endpoint_classes "global routing before repair" $reports/global_route_setup_before.tsv \
+    $reports/global_route_classes_before.txt
 
 # Repair what the routes changed, the scan enable's tree included, then route the edits
 global_route -start_incremental
@@ -58,6 +61,7 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+report_endpoint_classes "global routing" $reports/global_route_setup.tsv $reports/global_route_classes.txt
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $reports/global_route_paths.rpt
 report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $reports/global_route_hold.rpt

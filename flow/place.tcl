@@ -1,6 +1,7 @@
 # Placement repair and legalization
 
 source flow/load.tcl
+source flow/endpoint_classes.tcl
 open_stage 6_global
 read_sdc constraints/cru.sdc
 set_dont_use $dont_use_cells
@@ -46,6 +47,7 @@ detailed_placement
 
 # Repair setup on the legal placement, then the slews that resizing broke
 estimate_parasitics -placement
+report_endpoint_classes "placement before setup repair" $reports/place_setup_before.tsv $reports/place_classes_before.txt
 repair_timing -setup -sequence size,swap,vt_swap,unbuffer -setup_margin 20
 detailed_placement
 estimate_parasitics -placement
@@ -63,6 +65,7 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $reports/place_paths.rpt
+report_endpoint_classes "placement" $reports/place_setup.tsv $reports/place_classes.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/place_limits.rpt
 
 # Count the cells by threshold voltage
