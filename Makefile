@@ -340,6 +340,16 @@ hand-mutants-cases: build-link
 	! python3 scripts/hand_mutants.py --check-only --list tests/cases/hand_mutants/missing_text.tsv \
 	    --work build/hand_mutants_cases
 
+# Release 1.2's RTL and this one side by side on the testbench's stimulus, every output compared in every cycle: a
+# short set, the long set of the whole sign-off, and the failing cases
+.PHONY: diff-sim-short diff-sim-long diff-sim-cases
+diff-sim-short: build-link
+	scripts/diff_sim.sh --short --build build/diff_sim/short
+diff-sim-long: build-link
+	$(call run_check,scripts/diff_sim.sh --long --build build/diff_sim/long,diff_sim_long)
+diff-sim-cases: build-link
+	tests/cases/diff_sim/run.sh
+
 # Hand-off abstract against release 1.2's pins, and the check's cases
 .PHONY: abstract-compare abstract-compare-cases
 abstract-compare: views
@@ -351,9 +361,15 @@ abstract-compare-cases:
 # Continuous integration: sign-off's function checks on both grades, the testbench at the other sizes, the flow at
 # full size through routing, equivalence, early sign-off, the floorplan rules and the failing cases of own checks
 ci: build-link macro-views macro-views-cases check-flow-cases power-classes-cases worst-endpoints-cases zero-flag-proof-cases \
-    hand-mutants-cases abstract-compare-cases
-	$(SIGNOFF_CMD) run signoff/cru_1200mhz.toml --only lock,design,bench,mutants --out build/signoff/ci -j 4
-	$(SIGNOFF_CMD) run signoff/cru.toml --only lock,design,bench --out build/signoff/ci-1100 -j 4
+    hand-mutants-cases abstract-compare-cases diff-sim-cases
+	@status=0; \
+	$(SIGNOFF_CMD) run signoff/cru_1200mhz.toml --only lock,design,bench,mutants --out build/signoff/ci -j 4 \
+	    > build/signoff_ci.log 2>&1 & \
+	$(SIGNOFF_CMD) run signoff/cru.toml --only lock,design,bench --out build/signoff/ci-1100 -j 4 \
+	    > build/signoff_ci-1100.log 2>&1 & \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat build/signoff_ci.log build/signoff_ci-1100.log; \
+	exit $$status
 	scripts/bench.sh verilator 192
 	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"
 	$(MAKE) final
@@ -362,6 +378,7 @@ ci: build-link macro-views macro-views-cases check-flow-cases power-classes-case
 	$(SIGNOFF_CMD) run signoff/cru_1200mhz.toml --early $(FLOW_DIR)/7_place.def --out build/signoff/ci-early
 	$(MAKE) check-floorplan
 	$(MAKE) views-cases
+	$(MAKE) diff-sim-short
 
 # Whole sign-off of release 1.3 from a clean checkout: the layout and its stream, sign-off of both grades side by side
 # with --record, then the project's own checks of the targets that sign-off does not measure and the hand-off views
@@ -376,7 +393,7 @@ signoff: build-link macro-views final
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for name in $(SIGNOFF_NAMES); do echo "signoff: $$name"; tail -n 3 build/signoff_$$name.log; done; \
-	$(MAKE) -k checks hand-mutants || status=1; \
+	$(MAKE) -k checks hand-mutants diff-sim-long || status=1; \
 	for name in $(SIGNOFF_NAMES); do \
 	    $(MAKE) -k power-classes worst-endpoints SIGNOFF_NAME=$$name CHECKS_DIR=build/checks/$$name || status=1; \
 	done; \

@@ -56,8 +56,11 @@ if [ "$simulator" != verilator ] && [ -z "${SIM_CMD:-}" ]; then
   echo "0 passed, $# failed"
   exit 1
 fi
+# Build without the simulator's own optimisation: the testbench's main process becomes one coroutine of over
+# 100,000 lines, whose C++ took 11 minutes to compile optimised and under a minute without. Runs take several
+# times longer, which is seconds here.
 if [ "$simulator" = verilator ]; then
-  if ! verilator --binary --timing -j "$threads" --top-module cru_tb -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing -O0 -j "$threads" --top-module cru_tb -Wno-fatal -Wno-lint -Wno-style \
       --Mdir "$build/obj" -o cru_tb "${defines[@]}" -f "$files" > "$build/build.log" 2>&1; then
     tail -n 40 "$build/build.log"
     echo "bench: build failed, see $build/build.log"
