@@ -38,6 +38,10 @@ name = "shift"
 sdc = ["constraints/cru.sdc"]
 vars = { CRU_GRADE = "1200" }
 
+# Power at the grade's clock: the bench runs at design.json's 909 ps unless a run names its period first
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # Port budgets in scan shift: the functional ones, against the shift clock
 [[timing.port]]
 name = "*"
