@@ -30,6 +30,7 @@ NETLIST := $(SYNTH_DIR)/cru.v
 STAGES := 1_floorplan 2_pins 3_taps 4_pdn 5_scan 6_global 7_place 8_cts 9_global_route 10_route 11_eco
 1_floorplan_SCRIPT := floorplan
 2_pins_SCRIPT := pins
+2_pins_INPUTS := doc/abstract_1.2_pins.tsv
 3_taps_SCRIPT := taps
 4_pdn_SCRIPT := pdn
 5_scan_SCRIPT := scan_swap

@@ -20,7 +20,9 @@ set vector_channel 16.0
 set snapshot_east_offset 5.0
 set snapshot_channel 18.0
 
-# Pins and layers
+# Pins and layers. From release 1.3 the pins stand where release 1.2's abstract has them (generated from that
+# abstract by scripts/compare_abstract.py).
+set pin_reference doc/abstract_1.2_pins.tsv
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set south_pins {core_clk scan_en scan_in* scan_out*}

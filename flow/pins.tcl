@@ -6,48 +6,45 @@ open_stage 1_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sort the ports by edge: clock and scan south, other inputs west, other outputs east
-set south {}
-set west {}
-set east {}
+# Place every signal pin where release 1.2's abstract has it, on its layer and with its size. The pins are part
+# of the interface, and the pin placer puts them by the netlist, which a new synthesis changes.
+set placed 0
+set handle [open $pin_reference r]
+foreach line [split [read $handle] "\n"] {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5 || [lindex $fields 0] eq "pin" || [lindex $fields 2] ne "SIGNAL"} continue
+    lassign $fields name direction use layer rectangle
+    if {[llength $rectangle] != 4} {
+        error "pins: $name has [llength $rectangle] coordinates in $pin_reference, not one rectangle"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pins: $pin_reference names $name, which the netlist does not have"
+    }
+    if {[$bterm getIoType] ne $direction} {
+        error "pins: $name is [$bterm getIoType] in the netlist and $direction in $pin_reference"
+    }
+    # Draw the shape itself, because place_pin rounds an odd width about its centre and would put it off the edge
+    set box [lmap value $rectangle { expr {round($value * $dbu)} }]
+    foreach old_pin [$bterm getBPins] {
+        odb::dbBPin_destroy $old_pin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$block getTech] findLayer $layer] {*}$box
+    $bpin setPlacementStatus PLACED
+    incr placed
+}
+close $handle
+
+# Stop on a signal port that the reference leaves out
+set signals 0
 foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    set on_south 0
-    foreach pattern $south_pins {
-        if {[string match $pattern $name]} { set on_south 1 }
-    }
-    if {$on_south} {
-        lappend south $name
-    } elseif {[$bterm getIoType] eq "INPUT"} {
-        lappend west $name
-    } else {
-        lappend east $name
-    }
+    incr signals
 }
-puts "pins: [llength $west] west, [llength $east] east, [llength $south] south"
-
-# Put the clock in the middle of the south edge, below the trunk
-set die [$block getDieArea]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-place_pin -pin_name core_clk -layer [lindex $pin_layers_vertical 0] -location [list $middle [expr {double([$die yMin]) / $dbu}]] -force_to_die_boundary
-
-# Spread the chains' pins along the south edge, one pair under each chain's stripe of the core, since each chain
-# runs up the west half of its stripe and back down the east half
-set core [$block getCoreArea]
-set stripe [expr {double([$core xMax] - [$core xMin]) / $dbu / $scan_chains}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set x [expr {double([$core xMin]) / $dbu + ($chain + 0.5) * $stripe}]
-    foreach {name offset} [list scan_in\[$chain\] -1.0 scan_out\[$chain\] 1.0] {
-        place_pin -pin_name $name -layer [lindex $pin_layers_vertical 0] \
-            -location [list [expr {$x + $offset}] [expr {double([$die yMin]) / $dbu}]] -force_to_die_boundary
-    }
+if {$placed != $signals} {
+    error "pins: $placed pins placed from $pin_reference, but the netlist has $signals signal ports"
 }
-set south_free [lsearch -all -inline -not -regexp $south {^(core_clk|scan_in\[|scan_out\[)}]
-set_io_pin_constraint -pin_names $south_free -region bottom:*
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+puts "pins: $placed pins placed as in $pin_reference"
 
 save_stage 2_pins
