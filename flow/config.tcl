@@ -35,7 +35,7 @@ set tap_distance 25
 # Placement
 set place_density 0.85
 set placed_utilization_max 0.80
-set channel_width_max 15.0
+set channel_width_max 20.0
 set channel_density 50
 
 # Scan

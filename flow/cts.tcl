@@ -385,11 +385,11 @@ repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 read_sdc constraints/cru.sdc
 
 # Repair setup at SS and hold at FF behind the tree
-repair_timing -setup {*}$::env(SETUP_REPAIR_ARGS)
+repair_timing -setup -sequence size,swap,vt_swap,unbuffer
 # Let hold repair use the kit's delay cells, which the stock list bars with the other fractional sizes: one
 # holds an input path as long as three plain buffers do
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -sequence size,swap,vt_swap,unbuffer
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -43,11 +43,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 read_sdc constraints/cru.sdc
-repair_timing -setup {*}$::env(SETUP_REPAIR_ARGS)
+repair_timing -setup -sequence size,swap,vt_swap,unbuffer
 # Let hold repair use the kit's delay cells, which the stock list bars with the other fractional sizes: one
 # holds an input path as long as three plain buffers do
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -sequence size,swap,vt_swap,unbuffer
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
