@@ -25,11 +25,9 @@ EQUIV_CMD := tools/equiv.sh
 EQUIV_RELEASE_CMD := tools/equiv_release.sh
 
 # Layout options of laypnr's own, which the layout scripts take from the environment:
-# - SETUP_REPAIR_ARGS: setup repair changes only cells of failing paths; its default resizes and buffers the whole
-#   netlist anew (26,800 buffers behind the clock tree, for 9 failing endpoints).
 # - REPAIR_DESIGN_ARGS: slew and load repair also on nets that case analysis holds constant (the scan enable's tree).
 # - CTS_ARGS: the tree builder spends skew on timing unless bounded; the bound is the specification's 30 ps.
-PNR_ENV = SETUP_REPAIR_ARGS=-few_cells REPAIR_DESIGN_ARGS=-case_ports CTS_ARGS='-max_skew 30' \
+PNR_ENV = REPAIR_DESIGN_ARGS=-case_ports CTS_ARGS='-max_skew 30' \
     ECO_REPAIR=tools/eco_repair.tcl TRUNK_ROUTING=tools/trunk_routing.tcl
 
 # Four-state simulation of the testbench: Poppy
