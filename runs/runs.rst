@@ -215,3 +215,57 @@ named in the first column.
      - 0
      - 0
      - 12,899
+   * - 24_1200mhz_closure (A)
+     - 328
+     - release 1.2's function at 833 ps, the release 1.2 flow: routed and repaired
+     - -4.5 (flow)
+     - -8.8 (flow)
+     - +7.3 (flow)
+     - 1 (after repair)
+     - 0
+     - 12,964 (flow)
+   * - 24_1200mhz_closure (B)
+     - 328
+     - as A, with setup margin in the placement and routed repairs: routed and repaired
+     - +9.7 (flow)
+     - 0
+     - +6.4 (flow)
+     - 8 (after repair)
+     - 0
+     - 12,976 (flow)
+   * - 24_1200mhz_closure (C)
+     - 328
+     - as B, with release 1.2's pins: routed and repaired, 115,024 instances
+     - +10.1 (flow)
+     - 0
+     - +9.0 (flow)
+     - 2 (after repair)
+     - 0
+     - not read
+   * - 24_1200mhz_closure (D)
+     - 328
+     - as C, hold repair held to a few cells: routed and repaired
+     - -6.7 (flow)
+     - -21.3 (flow)
+     - +6.0 (flow)
+     - 2 (after repair)
+     - 0
+     - not read
+   * - 24_1200mhz_closure (E)
+     - 328
+     - as C, the placement repair's moves behind the tree: detailed routing stopped
+     - +5.0 (flow, global route)
+     - 0
+     - +8.8 (flow, global route)
+     - 2 (after repair)
+     - 427
+     - not read
+   * - 24_1200mhz_closure (F)
+     - 328
+     - as E, channels up to 20 um at half density: routed and repaired (release 1.3 layout)
+     - +2.1 (flow), +9.6 (sign-off slack check)
+     - 0
+     - +9.8 (flow), +9.5 (sign-off slack check)
+     - 1 (after repair)
+     - 0
+     - record 25
