@@ -388,18 +388,19 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_NAMES := cru_1200mhz cru
 signoff: build-link macro-views final
-	@status=0; \
-	for name in $(SIGNOFF_NAMES); do \
+	@rm -f build/signoff_failed.txt
+	@for name in $(SIGNOFF_NAMES); do \
 	    $(SIGNOFF_CMD) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$name.log 2>&1 & \
 	done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for name in $(SIGNOFF_NAMES); do echo "signoff: $$name"; tail -n 3 build/signoff_$$name.log; done; \
-	$(MAKE) -k checks hand-mutants diff-sim-long || status=1; \
-	for name in $(SIGNOFF_NAMES); do \
-	    $(MAKE) -k power-classes worst-endpoints SIGNOFF_NAME=$$name CHECKS_DIR=build/checks/$$name || status=1; \
-	done; \
-	$(MAKE) -k views views-check views-arcs abstract-compare || status=1; \
-	exit $$status
+	for job in $$(jobs -p); do wait $$job || echo "a sign-off run" >> build/signoff_failed.txt; done; \
+	for name in $(SIGNOFF_NAMES); do echo "signoff: $$name"; tail -n 3 build/signoff_$$name.log; done
+	@$(MAKE) -k checks hand-mutants diff-sim-long || echo "own checks" >> build/signoff_failed.txt
+	@for name in $(SIGNOFF_NAMES); do \
+	    $(MAKE) -k power-classes worst-endpoints SIGNOFF_NAME=$$name CHECKS_DIR=build/checks/$$name \
+	        || echo "reports of $$name" >> build/signoff_failed.txt; \
+	done
+	@$(MAKE) -k views views-check views-arcs abstract-compare || echo "views" >> build/signoff_failed.txt
+	@if test -s build/signoff_failed.txt; then echo "signoff: failed:"; cat build/signoff_failed.txt; exit 1; fi
 
 include scripts/checks.mk
 
