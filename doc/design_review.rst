@@ -396,3 +396,16 @@ alone and the total between the release and the limit, which catches it
      - low
      - The specification says that the area limit binds first.
      - record 22 (128 cells, 9.2 um2)
+
+Release 1.3
+-----------
+
+Release 1.3 closes release 1.2's function at 833 ps without a change to the
+RTL: the setup margin that the placement and routed repairs now keep closed
+every failing class (record 24). No stage boundary moved and no register was
+added, so the change did not need the review of the cases that such a move
+asks for (port cycle behaviour, bypasses and hazards of the moved stage, a
+recovery, a CSR write and a reset in flight, and scan). The differential
+simulation against release 1.2's RTL (``make diff-sim-long``) stands ready for
+the next RTL change of that kind. Finding E5 of the release 1.2 review is
+fixed in the specification's wording.

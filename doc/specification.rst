@@ -6,7 +6,8 @@ checkpoint, keeps a snapshot of the rename map for each checkpoint, restores a
 snapshot when a branch mispredicts, counts the pending readers of each
 physical register and hands registers back to the allocator once nothing can
 use them again. It is one flat block, ``cru``, on ASAP7, clocked by
-``core_clk`` at 909 ps. At the planned size of 384 physical registers it holds
+``core_clk`` at 833 ps (1.2 GHz) from release 1.3, and at 909 ps (1.1 GHz)
+before it. At the planned size of 384 physical registers it holds
 about 78,000 instances (an estimate until the first synthesis) and 15 SRAM
 macros.
 
@@ -868,3 +869,68 @@ so the chains are no longer balanced to within one flop, and a chain that
 gains an odd number of flops inverts its shifted data where it did not. The
 chain lengths of the release 1.2 layout are given in *Buncrana-CRU
 integration notes*, section Scan.
+
+Release 1.3
+-----------
+
+Release 1.3 is a 1.2 GHz speed grade of release 1.2, and a drop-in for it.
+The function is release 1.2's, folded into the RTL, and the outline, the
+pins with their positions, layers and order, the modes and the cycle
+behaviour at every port stay as they were. Only the timing views change for
+the chip. The same layout is signed off at both clocks, so that it can stand
+in for release 1.2 in either chip. One constraint file serves both grades,
+which the variable ``CRU_GRADE`` (1100 or 1200) selects. The aging grade and
+every limit that does not name the clock are those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` at SS, 0.63 V, 100 C
+     - 909 ps
+     - 833 ps
+   * - uncertainty, setup and hold
+     - 27 ps and 8 ps
+     - 27 ps and 8 ps
+   * - ``ren_*``, ``core_rst_n`` and scan inputs, outside delay
+     - 410 ps
+     - 376 ps
+   * - ``sch_*``, outside delay
+     - 500 ps
+     - 458 ps
+   * - outputs, outside delay
+     - 365 ps
+     - 334 ps
+   * - scan shift clock
+     - 10 ns
+     - 10 ns
+
+The core's budgets keep their share of the period (45%, 55% and 40%). Inside
+the block, 430 ps are left from a rename input to its register, 348 ps from a
+scheduler input and 472 ps from a register to an output, after the 27 ps of
+uncertainty.
+
+.. list-table:: Goals of the 1.2 GHz grade
+   :header-rows: 1
+   :widths: 46 54
+
+   * - item
+     - limit
+   * - power at TT in the workload run at 1.2 GHz, with the macro power above
+     - 56.0 mW: release 1.2's 27.8 mW of logic and clock scaled to the faster
+       clock (30.3 mW), 23.4 mW of macro power, and 2.3 mW for faster cells
+   * - cell area
+     - 14,200 um2, release 1.2's 12,899 um2 and 10%
+   * - placed and routed instances without fill and taps
+     - 110,000
+
+A pin may move only where a report shows that its path cannot close
+otherwise, and the integration notes then name it. The layout therefore draws
+every signal pin where release 1.2's abstract has it rather than letting the
+pin placer order them by the new netlist. Global placement holds every channel
+between facing macros, the 16 um vector channels and the 18 um snapshot
+channel included, to the 50% density that the channel widths above assume.
+
