@@ -4,7 +4,10 @@ Buncrana-CRU integration notes
 ``cru`` is delivered as one hardened block on ASAP7 for each of the eight
 application cores. Its west edge faces the core's decode and scheduler, its
 east edge faces the map table and allocator, and it runs on the core clock at
-909 ps. These notes cover what you need to place it, connect it and time it in
+833 ps (1.2 GHz) from release 1.3. The same layout is also signed off at 909 ps
+(1.1 GHz), so that release 1.3 can replace release 1.2 in either chip with the
+same outline, pins and cycle behaviour at every port. Only the timing views
+change. These notes cover what you need to place it, connect it and time it in
 the chip. Its behaviour at the ports is specified in *Buncrana-CRU
 interface*, and its design in *Buncrana-CRU specification*. Every figure below
 names the run in ``runs/`` that measured it. Figures that rest on the
@@ -13,10 +16,10 @@ typical-only SRAM views are estimates.
 Views
 -----
 
-You build the views from the routed layout of release 1.2, the ECO layout,
-with ``make views``, which writes them to ``build/views``; ``make views
-VIEW_RELEASE=1.1`` builds release 1.1's into ``build/views_1.1``. ``make signoff`` builds them too, after the whole
-sign-off run and the project's checks. A view is made again only when its
+You build the views from the routed layout of release 1.3 with ``make
+views``, which writes them to ``build/views``. ``make signoff`` builds them
+too, after the whole sign-off runs and the project's checks. The views of
+releases 1.1 and 1.2 are built from their release commits. A view is made again only when its
 inputs change, and the set takes about half a minute once the layout is
 routed.
 
@@ -33,18 +36,21 @@ routed.
    * - ``cru.lef``
      - The abstract: the outline, the signal pins on their edges, VDD and VSS
        on M9, and obstructions on M1 to M8 over the whole block.
-   * - ``cru_SS.lib``, ``cru_FF.lib``
-     - Timing models in ``func`` mode, each written in a session with only its
-       own corner loaded, on the routed parasitics and without the input
-       driver of the constraints. SS carries the grade's slow derates and FF
-       its hold derate on clock cells.
+   * - ``cru_1200_SS.lib``, ``cru_1200_FF.lib``, ``cru_1100_SS.lib``,
+       ``cru_1100_FF.lib``
+     - Timing models in ``func`` mode at the 1.2 GHz and the 1.1 GHz grade,
+       each written in a session with only its own grade and corner loaded,
+       on the routed parasitics and without the input driver of the
+       constraints. SS carries the aging grade's slow derates and FF its hold
+       derate on clock cells. Use the pair of the clock your chip runs.
    * - ``cru.v``, ``cru.spef``
      - The scan-inserted netlist of the routed block and its parasitics. The
        kit has one extraction set.
-   * - ``cru_func.sdc``, ``cru_shift.sdc``
-     - The constraints of each mode as applied to the routed block at SS, with
-       the clock propagated: ``func`` at 909 ps, and ``shift`` at 10 ns with
-       ``scan_en`` held high.
+   * - ``cru_1200_func.sdc``, ``cru_1200_shift.sdc``, ``cru_1100_func.sdc``,
+       ``cru_1100_shift.sdc``
+     - The constraints of each grade and mode as applied to the routed block
+       at SS, with the clock propagated: ``func`` at 833 ps or 909 ps, and
+       ``shift`` at 10 ns with ``scan_en`` held high.
    * - ``aging.tcl``
      - The grade script: the derates, transition limits and clock layer rule
        with which the block was signed off. Apply it whenever you time the
@@ -69,7 +75,8 @@ that it fails on each of them.
 
 ``make views-arcs`` times each model in a wrapper against the routed block
 at six inputs and six outputs, with the same constraints and the grade. The
-figures below are from record 22, on release 1.2's layout.
+figures below are from record 25, on release 1.3's layout, and are the same
+at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +89,10 @@ figures below are from record 22, on release 1.2's layout.
      - 0.0 ps
      - 0.0 ps
    * - clock to output, late, at six outputs
-     - +2.4 to +3.5 ps
-     - -7.9 to -7.3 ps
+     - +2.1 to +3.3 ps
+     - -7.6 to -7.1 ps
    * - clock to output, early, at six outputs
-     - -0.2 to 0.0 ps
+     - -0.3 to 0.0 ps
      - -0.2 to 0.0 ps
 
 The model writer puts the derates into the setup and hold arcs but not into
@@ -122,8 +129,11 @@ Pins
    * - top (M9)
      - VDD and VSS
 
-Within each range the pin placer interleaves the fields to shorten the
-wires; the exact positions are in the LEF. The block uses M1 to M7 for
+Every pin stands where release 1.2 has it, on the same layer and with the
+same size: ``make abstract-compare`` holds the release 1.3 abstract to
+release 1.2's pin table (``doc/abstract_1.2_pins.tsv``) and names no moved
+pin. Within each range the fields are interleaved to shorten the wires; the
+exact positions are in the LEF. The block uses M1 to M7 for
 signals and M8 and M9 for its grid. Do not route chip signals over it.
 
 Port budgets
@@ -131,24 +141,28 @@ Port budgets
 
 The block's constraints count every port delay from the mean clock arrival at
 its registers. Your side of each path must fit in the delay below, with a
-``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. In shift
-mode the same budgets hold against the 10 ns shift clock, and ``sch_*`` has
-500 ps there too.
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. The budgets
+keep their share of the period at each grade. In shift mode the same budgets
+hold against the 10 ns shift clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - ports
-     - delay outside the block, late
-     - least delay outside, early
+     - late, 1.2 GHz
+     - late, 1.1 GHz
+     - early, both
    * - ``ren_*`` inputs, ``core_rst_n``, ``scan_en``, ``scan_in``
+     - 376 ps
      - 410 ps
      - 0 ps
    * - ``sch_*``
+     - 458 ps
      - 500 ps
      - 0 ps
    * - every output
+     - 334 ps
      - 365 ps
      - 0 ps
 
@@ -156,13 +170,13 @@ The mean arrival that the budgets count from is the mean insertion to the
 block's flops in the table under Clock. Every data input is captured by one
 register and every output leaves one register, through repeaters alone
 (``make port-paths``). ``core_rst_n`` is the one exception: it gates 25
-registers, each through its own AND gate. The output registers of ``vd_*``
-and ``ren_stall`` sit in the west half near their logic, up to 189 um from
-their pins, so those outputs spend part of the 517 ps left inside the block
-on wire; the input registers of ``ren_dst_arch``, ``ren_dst_new`` and
-``ren_dst_old`` sit up to 173 um from theirs, in the same way (``make
-port-paths`` on release 1.1's layout, record 20; the ECO of release 1.2
-moved no cell). They meet their budgets with the rest of the block.
+registers, each through its own AND gate. The output registers of
+``ren_stall`` and ``vd_*`` sit up to 204 um from their pins and the input
+registers of ``ren_dst_old`` up to 175 um (``make port-paths`` on release
+1.3's layout, record 24). Their paths close at 833 ps (at SS, +89.1 ps on the
+worst output path and +76.9 ps on the worst ``ren_dst_*`` input path in the
+flow's timing, record 24; every port path passes in sign-off, record 25), so
+no pin and no register was moved for them.
 
 Clock
 -----
@@ -171,14 +185,13 @@ Clock
 to M7 carries it from the south pin up the middle to a central point, and an
 H-tree on M5 to M7 spreads it to regions whose leaf trees reach the
 registers. Clock gates at the head of register groups stop the clock of
-9,055 of the 10,809 flops while their group cannot change; the nine flops
-that release 1.2 added run on the free clock. The macros take
-their clock 7 to 14 ps ahead of the flops' mean, which needs nothing from
+9,055 of the 10,809 flops while their group cannot change. The macros take
+their clock 3 to 7 ps ahead of the flops' mean, which needs nothing from
 you. Clock nets inside the block are held to 60 ps of transition at SS, and
 the pin must be driven with a slope inside that limit. The figures below are
-on the routed parasitics of release 1.2's layout (``make clock-tree`` on the
-ECO layout, record 22; every figure equals release 1.1's of record 20),
-without derates and, in the second column, with the constraints' derates.
+on the routed parasitics of release 1.3's layout (``make clock-tree``,
+record 25), without derates and, in the second column, with the constraints'
+derates. The clock tree does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -190,25 +203,29 @@ without derates and, in the second column, with the constraints' derates.
      - flop skew
      - macro mean
    * - SS
-     - 242.7 / 259.1 / 275.1 ps
-     - 286.1 / 303.9 ps
-     - 32.4 ps
-     - 245.2 ps
+     - 228.2 / 246.9 / 269.5 ps
+     - 272.7 / 297.7 ps
+     - 41.3 ps
+     - 240.1 ps
    * - TT
-     - 182.9 / 194.7 / 206.4 ps
-     - 204.5 / 216.7 ps
-     - 23.5 ps
-     - 185.2 ps
+     - 171.5 / 185.4 / 202.7 ps
+     - 194.7 / 212.8 ps
+     - 31.2 ps
+     - 181.4 ps
    * - FF
-     - 148.6 / 158.4 / 168.2 ps
-     - 174.4 / 184.8 ps
-     - 19.6 ps
-     - 151.1 ps
+     - 139.5 / 150.7 / 164.9 ps
+     - 165.9 / 181.6 ps
+     - 25.4 ps
+     - 148.0 ps
 
-The skew across all flops at SS is wider than in release 1.0.1 (25.6 ps)
-and above the tree builder's 30 ps bound, and its cause was not traced.
-The 1,370 registers on port paths, which the port budgets count from, stay
-within 13.5 ps of their mean arrival at SS.
+The skew across all flops at SS is above the tree builder's 30 ps bound, and
+wider than release 1.2's 32.4 ps. Traced flop by flop (record 24), its early
+end is reader counts whose pair gates (``ICGx2`` and ``ICGx4`` in SLVT) drive
+their flops directly, and its late end ``ren_dst_old`` port registers hung
+straight on a region tap and reclaim accumulators on one leaf buffer. The
+1,371 registers on port paths, which the port budgets count from, stay within
+24.0 ps of their mean arrival at SS (bound 30 ps), and sign-off's port skew
+is 23.9 ps.
 
 The specification caps the insertion at 380 ps at SS. Balance the core's
 other units to the mean insertion of this table at each corner.
@@ -216,9 +233,9 @@ other units to the mean insertion of this table at each corner.
 Hold margin
 -----------
 
-The block meets hold at FF with 7.7 ps to spare in both modes (record 22,
-sign-off timer, with the grade's 1.113 derate on clock cells and 8 ps of
-uncertainty). Keep a margin of your own at the top as well. Timed flat, with
+The block meets hold at FF with 9.5 ps to spare in both modes and at both
+grades (record 25, sign-off timer, with the grade's 1.113 derate on clock
+cells and 8 ps of uncertainty). Keep a margin of your own at the top as well. Timed flat, with
 the chip's wires and clock around it, hold inside a block of this kind was 4
 to 6 ps worse than on the block alone, and a timing model's clock-to-output
 at FF is about 8 ps optimistic (see Views). Every input path from a port was
@@ -273,25 +290,20 @@ no test logic in this block.
 
    * - chains
      - scan flops
-   * - 0 and 3 to 11
+   * - 0, 4 and 8
      - 900 each
-   * - 1
-     - 908: eight new flops of release 1.2 (the stall release register)
-   * - 2
-     - 901: one new flop of release 1.2 (the stall state)
+   * - 1 to 3, 5 to 7, 9 to 11
+     - 901 each
 
 The scan flops (``SDFH*``) feed the chain from their inverting output, so a
 chain inverts the shifted data once for each flop. A bit leaves each chain
-of an even length as it entered, and chain 2, of 901 flops, inverts it. In
-release 1.1 every chain held 900 flops and none inverted. Release 1.2's ECO
-stitched each new flop into the chain of the nearest flop on the free
-clock, just ahead of it, rather than rebalancing the chains, because that
-would have moved start cells' scan wiring across the block; the longest
-chain takes 8 more shift cycles than release 1.1's. The chain order comes
-with the scan-inserted netlist. ``make scan-shift`` (``make eco-checks`` for
-the ECO layout) shifts random data through every chain of the routed
-netlist and compares it with the expected bits (record 22: 1,832 cycles,
-11,175 bits, no mismatch).
+of 900 flops as it entered, and each chain of 901 flops inverts it. Release
+1.3 is laid out anew, so placement stitched the chains again: their lengths
+and order differ from release 1.2's (900 to 908 flops, chain 2 inverting),
+and test patterns must be generated again from the release 1.3 netlist. The
+chain order comes with the scan-inserted netlist. ``make scan-shift`` shifts
+random data through every chain of the routed netlist and compares it with
+the expected bits (record 25).
 
 Configuration
 -------------
@@ -328,12 +340,12 @@ macros), and not the placeholder power in the kit's SRAM views, which sign-off
 reads through copies without it. The drop of the chip grid down to the pins
 adds to that figure, so the chip's own budget must leave room for it.
 
-Power at TT with the activity of the testbench's workload run, on the
-routed parasitics of release 1.2's layout (sign-off's power step, split by
-``scripts/power_classes.py``, record 22), is below; release 1.1's was
-51.167 mW (record 20). The macros' figures are
-the specification's, and the cells' figures leave out glitches, because the
-activity comes from a simulation without cell delays.
+Power at TT with the activity of the testbench's workload run at 833 ps, on
+the routed parasitics of release 1.3's layout (sign-off's power step, split
+by ``scripts/power_classes.py``, record 25), is below. At 909 ps the same
+layout draws 51.1 mW (record 25), and release 1.2 drew 51.2 mW. The macros'
+figures are the specification's, and the cells' figures leave out glitches,
+because the activity comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
@@ -341,25 +353,25 @@ activity comes from a simulation without cell delays.
 
    * - group
      - instances
-     - power
+     - power at 1.2 GHz
    * - flops
      - 10,809
-     - 10.0 mW
+     - 10.9 mW
    * - clock tree buffers and clock gates
-     - 947
+     - 837
      - 6.7 mW
    * - logic, with the repair buffers and port buffers
-     - 84,397
-     - 10.7 mW
+     - 85,603
+     - 12.1 mW
    * - hold cells
-     - 3,405
+     - 4,565
      - 0.4 mW
    * - SRAM macros (specification, and the nets they drive)
      - 15
      - 23.5 mW
    * - all
-     - 99,573
-     - 51.2 mW, of which 0.23 mW leakage
+     - 101,829
+     - 53.5 mW, of which 0.39 mW leakage
 
 What rests on typical-only views
 --------------------------------
@@ -387,43 +399,45 @@ ones that shape the core's design are these:
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.2 is the ECO layout that
-the Makefile builds on release 1.1's: its sign-off run with ``--record``
-passed every check once its configuration named the patched synthesized
-netlist (record 22), and ``signoff run --release`` ended in SIGNOFF PASS on
-it, as did ``make signoff`` from a clean checkout (record 23). Every figure
-in these notes is of that layout unless it names another run.
+Nothing is open in ``signoff/pending``. Release 1.3's layout is signed off at
+both grades (record 25), and every figure in these notes is of that layout
+unless it names another run.
 
 Noted, and not open:
 
-* The stall state's setup path is the block's worst, +18.9 ps at SS, and
-  ``ren_stall``'s is +29.1 ps; both start at the resolve pipeline's
-  checkpoint IDs (record 22).
-* The chains hold 900 to 908 flops and chain 2 inverts (see Scan).
-* The two documents still word the end of an allocation-cap stall
-  differently: *Buncrana-CRU interface* waits for a free ID and free rows,
-  the specification's summary only for a free ID (*Buncrana-CRU design
-  review*, finding E5). Release 1.2 leaves the cap as it was; the interface
-  is the one to follow.
-* Sign-off's mutant draw lands on no line of the release 1.2 patch, so 11
-  hand-made mutants of the new logic run against the patched testbench
-  (``make eco-mutants``). One, the allocation cap's stall setting the stall
-  state, survived the first run and is caught by a case added to the release
-  test (record 22); in the rerun all 11 are caught (record 23).
-* Survivors of sign-off's mutant step: the W2 region filter's bound, which is
-  equivalent; and two that the project's reset check kills (28 of 30 caught
-  and 19 of 20 in control, record 22). A tag copy's gate enabled in every
-  cycle, a survivor in one run of record 20, was proved equivalent in record
-  22's run.
+* The worst setup paths at 833 ps are the squash walk's row choice in the
+  reclaim unit (``reclaim.walk_pending_q``; on record 24's first layout the
+  path ran through a chain of nine ``AO331`` cells),
+  with +9.6 ps at SS in sign-off. A prefix form of that choice
+  would remove the chain without a change at any port; it was not made
+  (record 24).
+* The spread of flop insertion at SS is 41.3 ps, above the tree builder's
+  30 ps bound and wider than release 1.2's 32.4 ps (see Clock). The port-path
+  registers stay within 24.0 ps of their mean.
+* The scan chains are stitched anew, and nine of them invert (see Scan).
+* Survivors of sign-off's mutant step are release 1.2's: the W2 region
+  filter's bound, which is equivalent, and two that the project's reset check
+  kills (28 of 30 caught and 19 of 20 in control, record 25). The 11
+  hand-made mutants of the stall release are caught (``make hand-mutants``).
+* The differential simulation compares release 1.3's RTL with release 1.2's,
+  which are the same, so it shows the cycle behaviour unchanged by
+  construction; it exercises no scan shift, and it treats data on an output
+  whose valid is low as a mismatch.
 * The induction proof of the checkpoint ring against its form before its
   registers moved into their blocks does not close (``make
   module-equiv-proof``); the map's and the zero flags' proofs close.
-* The spread of flop insertion at SS is 32.4 ps (see Clock).
-* Sign-off's DRC judges a sample of the die's windows (66 of 330 in record 22)
-  and leaves out the rules that stock blocks also break.
-* The output registers of ``vd_*`` and ``ren_stall`` sit up to 189 um from
-  their pins, and the ``ren_dst_*`` input registers up to 173 um (see Port
+* Sign-off's RTL check compares 1,640 of 35,125 points (the reader deltas) on
+  random cycles rather than proving them.
+* Sign-off's DRC judges a sample of the die's windows (66 of 330) and leaves
+  out the rules that stock blocks also break.
+* The output registers of ``ren_stall`` and ``vd_*`` sit up to 204 um from
+  their pins, and the ``ren_dst_old`` input registers up to 175 um (see Port
   budgets).
+* The setup and slew repair buffers (7,213 and 8,645, 2.9 mW and 3.9 mW at
+  1.2 GHz) were not traded against threshold swaps or sizing in a run of
+  their own.
+* The late clock-to-output arcs of the FF models are about 8 ps optimistic
+  (see Views).
 * Paths through the SRAM macros, and the macros' power, rest on their
   typical-only views and the specification's macro power: sign-off notes
-  them as estimates (record 22).
+  them as estimates.

@@ -1,6 +1,99 @@
 Buncrana-CRU release notes
 ==========================
 
+Version 1.3
+-----------
+
+Version 1.3 is the commit whose subject is "Release Buncrana-CRU 1.3". It is
+a 1.2 GHz speed grade of release 1.2: the block closes at 833 ps at SS,
+0.63 V and 100 C under the same aging grade, and the same layout is signed
+off at 909 ps too, so that it replaces release 1.2 in either chip. Function,
+outline, pins (positions, layers and order), modes and the cycle behaviour
+at every port are release 1.2's; the chip swaps only the timing views.
+
+The reason: the SoC's next derivative runs the application cores at 1.2 GHz.
+
+What changed, with the reason for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - Release 1.2's stall release folded into ``rtl/``, ``model/`` and
+       ``tb/``; the patches in ``eco/`` and the ECO configuration left the
+       main line
+     - the testbench now equals the locked release 1.2 testbench, and the
+       next releases build from one source
+   * - One constraint file for both grades, chosen by ``CRU_GRADE``: 833 ps
+       with port budgets of 376, 458 and 334 ps, or 909 ps with 410, 500 and
+       365 ps; the configuration ``signoff/cru_1200mhz.toml`` with the grade's
+       goals, and ``signoff/cru.toml`` at 1.1 GHz with the locked goals only
+     - the grades differ in the period and the budgets alone, and each
+       configuration and the flow set the grade, so no copy can drift
+   * - Synthesis and layout at 833 ps, with 20 ps of setup margin kept by the
+       placement repair and 5 ps by the routed repair
+     - at 833 ps the release 1.2 flow ended at -4.5 ps on two reader-counter
+       deltas, because the repairs stop at 0 ps and the clock tree and global
+       routing then lose 14 ps to 16 ps (records 15 and 24)
+   * - Every signal pin drawn where release 1.2's abstract has it, from a pin
+       table generated from that abstract
+     - the pin placer orders the pins by the netlist, and on the new
+       synthesis it moved 1,350 of 1,380 pins (record 24, attempt B)
+   * - Setup and hold repair behind the clock tree and at global routing by
+       sizing, pin swaps, threshold swaps and unbuffering
+     - hold repair mended the setup that its cells cost with the full
+       repair, which added 17,984 buffers and took the block to 115,024
+       instances (attempt C)
+   * - Channels up to 20 um between facing macros held to half density in
+       global placement (8 channels, 2 before)
+     - detailed routing left 427 violations in the 18 um channel between the
+       snapshot bank columns (attempt E)
+   * - Failing endpoints by class in the placement and global-route reports
+     - to follow the reader counters, snapshot write data, throttle,
+       estimator, restore, port and other paths stage by stage (record 24)
+   * - The power workload of the 1.2 GHz configuration runs at 833 ps
+     - sign-off's power check requires the workload at the signed-off period
+   * - A differential simulation of release 1.2's RTL against the current
+       RTL on the testbench's stimulus, a comparison of the hand-off abstract
+       with release 1.2's pins, the floorplan check on the routed layout, and
+       the testbench built without the simulator's optimisation
+     - to hold the cycle behaviour and the pins of a drop-in, and to keep CI
+       near 30 minutes with two configurations
+   * - The specification words the end of an allocation-cap stall as the
+       interface does (review finding E5)
+     - the two documents disagreed; the RTL follows the interface
+
+Against its targets (record 25): at 1.2 GHz, setup +9.6 ps at SS and hold
++9.5 ps at FF in both modes, power 53.5 mW (goal 56.0), cell area 13,058 um2
+(goal 14,200), 101,814 routed instances (goal 110,000), static drop 1.63%,
+clock insertion 269.5 ps at SS, SLVT 22.8%, 12 scan chains of 900 and 901
+flops shifted on the routed netlist; at 1.1 GHz on the same layout, setup
++51.4 ps and hold +9.5 ps, power 51.1 mW. Both configurations were signed
+off in whole runs with ``--record`` on a clean checkout of commit 331cc51:
+``SIGNOFF PASS cru_1200mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``SIGNOFF PASS cru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The project's checks, the
+hand-made mutants, the long differential simulation against release 1.2's
+RTL (24 runs, no mismatch), the hand-off views at both grades and the
+abstract's comparison with release 1.2's pins (all 1,380 equal) passed.
+``signoff run --release`` was not run on this commit (record 25).
+
+What an integrator must know: the timing views at both grades and the port
+budgets of each are in *Buncrana-CRU integration notes*, sections Views and
+Port budgets. No pin moved (``make abstract-compare``). The scan chains are
+stitched anew by placement: nine of the twelve hold 901 flops and invert
+their shifted data, three hold 900 (section Scan).
+
+Releases 1.1 and 1.2 are rebuilt from their release commits (e4bd8a3 and
+504f646). Check one out in a clone of its own with an empty build folder and
+run ``make macro-views final`` for release 1.1's routed DEF, or ``make
+macro-views final eco-final`` for release 1.2's ECO DEF; ``make signoff``
+there runs that release's sign-off. Sign-off's lock step now fails at both
+commits, because the lock holds release 1.2's testbench and the 1.2 GHz
+limits, while their layouts still rebuild byte for byte (MD5
+2747345d526a8d25d54618ed286705ac and 347b0d36db4ecb47d34b75bee088810b,
+record 25).
+
 Version 1.2
 -----------
 
@@ -80,11 +173,9 @@ What an integrator must know: register 4 and what to write to it are in
 *Buncrana-CRU integration notes*, section Configuration; the chains'
 lengths, and that chain 2 now inverts its shifted data, in section Scan.
 
-Release 1.1's layout is still built by the same Makefile: ``make final``
-builds it first on the way to the ECO, ``make signoff-1.1`` signs it off
-with ``signoff/cru.toml``, and ``make views VIEW_RELEASE=1.1`` builds its
-views into ``build/views_1.1``. Release 1.1 itself is the commit whose
-subject is "Release Buncrana-CRU 1.1".
+At release 1.2, the same Makefile built release 1.1's layout first on the way
+to the ECO (``make final``), and ``make signoff-1.1`` signed it off. From
+release 1.3 on, both are rebuilt from their release commits.
 
 Version 1.1
 -----------

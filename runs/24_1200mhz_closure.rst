@@ -227,8 +227,9 @@ one corner a session):
 
 * Reclaim: the ten worst setup endpoints of the block are all squash-walk
   bits, ``reclaim.walk_pending_q``, from +2.1 ps. The walk picks the lowest
-  pending row with a loop that synthesis maps to a chain of nine
-  ``AO331`` cells, followed by the decode of the chosen row. A prefix form
+  pending row with a loop that synthesis mapped, in attempt A's path
+  report, to a chain of nine ``AO331`` cells, followed by the decode of the
+  chosen row. A prefix form
   that computes the one-hot choice directly would remove the chain without a
   change at any port; it was not made in this release.
 * Reader counters: +24.1 ps (``g_counter[53].delta_q[3]``).
@@ -241,9 +242,10 @@ one corner a session):
   ``ren_dst_*`` inputs: +76.9 ps. The worst input path of all,
   ``sch_br_token[29]`` into ``pin_resolve_token[29]``, reads -0.1 ps with
   SS alone loaded in the flow's timer, and passes in sign-off's slack check.
-* Port registers: the output registers of ``vd_*`` sit up to 184 um and the
-  input registers of ``ren_dst_old`` up to 162 um from their pins (``make
-  port-paths`` on attempt B's layout). Their paths close, so neither pins nor
+* Port registers: the output registers of ``ren_stall`` and ``vd_*`` sit up
+  to 204 um and the input registers of ``ren_dst_old`` up to 175 um from
+  their pins (the port report of ``make port-paths`` on attempt F's layout;
+  184 um and 162 um on attempt B's). Their paths close, so neither pins nor
   registers were moved for them.
 * Flop insertion at SS, traced flop by flop on the late arrivals with
   derates: the gated flops (9,055) span 257.9 to 296.9 ps and the free ones

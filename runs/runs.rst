@@ -269,3 +269,12 @@ named in the first column.
      - 1 (after repair)
      - 0
      - record 25
+   * - 25_release_1.3_signoff
+     - 328
+     - make signoff from a clean checkout: both configurations, whole, with --record (the 1.2 GHz run repeated alone); own checks and views
+     - +9.6 (833 ps), +51.4 (909 ps)
+     - 0
+     - +9.5
+     - 1 (after repair)
+     - 0
+     - 13,058
