@@ -632,8 +632,10 @@ Clocking
 The block has one clock, ``core_clk``. A buffered trunk on M5 to M7 runs from
 the south pin up the middle of the die to a central point. From there a
 balanced distribution on M5 to M7 reaches about sixteen regions, and leaf nets
-on any layer reach the registers. Clock wire above the leaf level never runs
-below M5, apart from pin access and vias. The clock slew limit is 60 ps at SS,
+on any layer reach the registers. Only a net that reaches register or macro
+clock pins is a leaf. A net that feeds clock gates and buffers alone, such as a
+region's feed to its clock gates, belongs to the distribution. Clock wire above
+the leaf level never runs below M5, apart from pin access and vias. The clock slew limit is 60 ps at SS,
 which sets the fanout of the leaf buffers.
 
 .. list-table:: Insertion plan at SS (estimates)

@@ -8,20 +8,22 @@ read_sdc constraints/cru.sdc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-# Find the clock nets above the leaves, whose loads are all clock buffers
+# Find the clock nets above the leaves, which reach no register or macro clock pin: their loads are all clock
+# buffers and clock gate clock pins
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" && [$net getName] ne "core_clk"} continue
     set loads 0
-    set buffers 0
+    set upper 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         incr loads
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            incr buffers
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+            incr upper
         }
     }
-    if {$loads > 0 && $buffers == $loads} {
+    if {$loads > 0 && $upper == $loads} {
         lappend trunk_nets [$net getName]
     }
 }

@@ -71,7 +71,7 @@ def trace_tree(layout, lef, port):
             else:
                 info["cells"] += 1
                 queue.extend(outputs.get(inst, []))
-        info["leaf"] = sum(info["sinks"].values()) > 0
+        info["leaf"] = info["sinks"]["flop"] + info["sinks"]["macro"] > 0
     return tree
 
 
@@ -200,7 +200,8 @@ def main():
     sinks = {kind: sum(info["sinks"][kind] for info in tree.values()) for kind in ("flop", "gate", "macro")}
     say(f"clock tree from {args.clock_port}: {len(tree)} nets, {len(leaf)} leaf and {len(upper)} non-leaf")
     say(f"sinks: {sinks['flop']} flop, {sinks['gate']} clock-gate and {sinks['macro']} macro clock pins")
-    say("leaf: a net that reaches a flop, clock-gate or macro clock pin; non-leaf: the other nets of the tree")
+    say("leaf: a net that reaches a flop or macro clock pin; non-leaf: the other nets of the tree, those that "
+        "feed clock gates included")
 
     # Add up wire and vias by layer
     unloaded = [name for name in tree if len(layout.nets[name].connections) < 2]
