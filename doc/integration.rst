@@ -268,11 +268,12 @@ low at the pin and E the first cycle with it high again.
        can transfer.
    * - E+2 on
      - Registers 32 to P-1 come back on ``fr_*``, up to six a cycle, each
-       exactly once (296 registers, 50 cycles at 328).
+       exactly once (296 registers, 50 cycles at 328 while no other register
+       is freed).
 
 After reset the block assumes the identity map (architectural register ``r``
 in physical register ``r``), so reset it only together with the core's
-rename stage and register allocator, and start the allocator empty. The exact
+rename stage, scheduler and register allocator, and start the allocator empty. The exact
 rules are in *Buncrana-CRU interface*, section Reset.
 
 Scan

@@ -38,7 +38,7 @@ east edge, and the clock and scan ports on the south edge.
      - a rename bundle is offered
    * - ``ren_slot_valid``
      - 6
-     - slot ``s`` holds an instruction (or the CSR write in slot 0)
+     - slot ``s`` holds an instruction (bit 0 is ignored while ``ren_csr`` is high)
    * - ``ren_pc``
      - 6 x 48
      - PC of each slot; slot 0 carries the CSR value when ``ren_csr`` is high
@@ -133,7 +133,8 @@ east edge, and the clock and scan ports on the south edge.
      - the branch is weak
    * - ``vd_br_own``
      - 2
-     - the branch has its own checkpoint (it is the checkpoint's first instruction)
+     - the branch has its own checkpoint (it opened the checkpoint, or it is the first instruction decided into a
+       restored checkpoint)
    * - ``vd_br_ckpt``
      - 2 x 5
      - checkpoint that a mispredict of this branch restores
@@ -182,7 +183,7 @@ slot at all (only a CSR write).
 Every transferred bundle that is not squashed inside the unit gets exactly one
 verdict (``vd_valid``), also a bundle that holds only a CSR write. A bundle
 without an instruction slot never opens a checkpoint, and its ``vd_ckpt`` is the
-open checkpoint, or 0 while no checkpoint is live.
+open checkpoint, or 31 while no checkpoint is live.
 
 Every output other than ``ren_stall`` is a one-cycle event qualified by its own
 valid bit. Fields of an output whose valid bit is low are don't-care.
@@ -212,11 +213,13 @@ testbench error.
 #. The core's register allocator starts empty after reset. Every physical
    register that it ever holds came from ``fr_*``.
 #. A checkpoint holds at most 511 instructions in flight.
+#. From cycle E on, the scheduler sends nothing on ``sch_*`` for an instruction
+   renamed before R (section Reset).
 
 Configuration registers
 -----------------------
 
-A CSR write is a bundle with ``ren_csr`` high. Slot 0 then carries the register
+A CSR write is a bundle with ``ren_csr`` high, whatever ``ren_slot_valid[0]`` is. Slot 0 then carries the register
 number in the low bits of ``ren_dst_arch`` and the value in the low bits of
 ``ren_pc``. Its slot-0 source and destination fields are ignored, it takes no
 checkpoint count and it never completes. Slots 1 to 5 of the same bundle may
@@ -263,6 +266,7 @@ hold instructions.
      - ignored
 
 The new value applies to the CSR bundle's own slots and to every later bundle.
+A CSR write in a bundle that a recovery squashes has no effect.
 Because the core sends a CSR write only with no older instruction in flight,
 no older bundle ever sees it. For a CSR bundle on the pins in cycle u, the
 throttle uses the new stall limit or stall release from the updates of cycle
@@ -296,7 +300,8 @@ cycle with it high again.
    * - E+1
      - ``ren_stall`` is low, and the first bundle can transfer.
 
-After reset every configuration register holds its reset value, architectural
+A reset drops every instruction renamed before it. After reset every
+configuration register holds its reset value, architectural
 register ``r`` maps to physical register ``r``, no checkpoint is live, every
 reader count is zero, and registers 32 to P-1 are pending free. The unit
 returns each of them exactly once on ``fr_*``, up to six a cycle, from E+2 on.
@@ -345,7 +350,7 @@ Checkpoints
 
 The 32 checkpoint IDs are used as a ring in order. The live IDs run from the
 head (the oldest) to the open one (the youngest), and each new checkpoint takes
-the ID after the open one. The decision for a bundle on the pins in cycle u is
+the ID after the open one (after reset the first is 0). The decision for a bundle on the pins in cycle u is
 made in cycle u+3, and its verdict is on the pins in cycle u+4.
 
 A bundle opens at most one checkpoint, as follows.
@@ -372,7 +377,8 @@ bundle's last instruction, so with ``vd_open`` high the earlier slots belong to
 opening slot, and its restart PC is that slot's PC.
 
 A branch is its own checkpoint's (``vd_br_own`` high) when the checkpoint opened
-at its slot. A weak branch that is not its own checkpoint's is unprotected.
+at its slot, or when it is the first instruction decided into a restored
+checkpoint. A weak branch that is not its own checkpoint's is unprotected.
 After a restore, the re-executed branch that opened the restored checkpoint is
 looked up again like any other. If it is weak it opens a new checkpoint at its
 slot, and the restored checkpoint closes empty and commits. ``vd_br_ckpt`` is the checkpoint that holds the branch in every case.
@@ -441,8 +447,8 @@ possible because no ID is free or a vector row that the open needs is still
 waiting for the squash walk, ``ren_stall`` is high in the next cycle. It stays
 high until both an ID and the rows are free. The open checkpoint stays open and
 keeps accumulating the bundles already past the pins (at most 18 more
-allocations). The next bundle after the stall then opens a checkpoint at its
-first instruction slot, unless the rule against opens in consecutive cycles
+allocations). The next bundle after the stall then opens a checkpoint by rules 2
+and 3, unless the rule against opens in consecutive cycles
 moves the open to the bundle after it.
 
 Recovery
@@ -482,7 +488,9 @@ Each live checkpoint keeps a count of its instructions in flight. A decided
 instruction slot adds one, and a completion on ``sch_done`` subtracts one at the
 end of the cycle after it is on the pins. A checkpoint commits when it is the
 head, a younger checkpoint has opened, its count is zero and no recovery blocks
-commits. A commit frees every register that the checkpoint's instructions
+commits. It commits in the first cycle that starts with these conditions met, so
+two cycles after the completion that empties it is on the pins at the earliest,
+and the decision of the next cycle can take its ID. A commit frees every register that the checkpoint's instructions
 overwrote (their ``ren_dst_old``). The freed ID can be reused.
 
 Each physical register has a reader count. A transferred bundle's source
