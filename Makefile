@@ -276,12 +276,14 @@ $(SYNTH_DIR) $(FLOW_DIR)/reports:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
 
-# Testbench at the delivered size, on the 192-register build (allocation rule) and on the plan's 384 (allocation cap)
+# Testbench at the delivered size, on the 192-register build (allocation rule), on the plan's 384 (allocation cap)
+# and on 512 (the picker's longest class)
 .PHONY: bench bench-sim
 bench:
 	scripts/bench.sh verilator default
 	scripts/bench.sh verilator 192
 	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"
+	scripts/bench.sh verilator 512 "+test=fairness"
 
 bench-sim:
 	scripts/bench.sh simulator default
@@ -371,8 +373,14 @@ ci: build-link macro-views macro-views-cases check-flow-cases power-classes-case
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	cat build/signoff_ci.log build/signoff_ci-1100.log; \
 	exit $$status
-	scripts/bench.sh verilator 192
-	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5"
+	@status=0; \
+	scripts/bench.sh verilator 192 > build/bench_192.log 2>&1 & \
+	scripts/bench.sh verilator 384 "+test=capacity" "+test=stress +seed=5" > build/bench_384.log 2>&1 & \
+	scripts/bench.sh verilator 512 "+test=fairness" > build/bench_512.log 2>&1 & \
+	scripts/bench.sh verilator default "+test=fairness" > build/bench_default.log 2>&1 & \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat build/bench_192.log build/bench_384.log build/bench_512.log build/bench_default.log; \
+	exit $$status
 	$(MAKE) final
 	$(MAKE) check-flow
 	$(MAKE) equiv

@@ -505,7 +505,10 @@ source.
 
 A register is returned on ``fr_*`` once it is pending free and its reader count
 is zero, at most six a cycle. Each freed register is returned exactly once. The
-order in which pending registers are returned, and which lanes they use, is free.
+order in which pending registers are returned, and which lanes they use, is
+free, but a register is on ``fr_*`` no later than cycle c + ceil(P/6), where c is
+the first cycle in which it is pending free and its count is zero (55 cycles at
+328 registers, 86 at 512). For the registers pending free after reset, c is E+1.
 
 Requests that meet
 ------------------

@@ -271,9 +271,11 @@ then close while the walk still needs its previous row.
 A register leaves through the picker when its free-pending bit is set and its
 zero flag is high. The picker has six lanes. Lane ``i``
 serves the registers whose tag modulo 6 is ``i``, so a run of neighbouring
-registers spreads over all lanes. Each lane is a priority encoder that loads
-``fr_*`` at the end of the cycle in which it picks, and clears the free-pending
-bit it returned.
+registers spreads over all lanes. Each lane takes the lowest ready tag of its
+class above the tag it picked last, or the lowest ready tag when none is above,
+so a ready register is picked within ``ceil(P/6)`` cycles however often lower
+tags of its class come back. A lane loads ``fr_*`` at the end of the cycle in
+which it picks, and clears the free-pending bit it returned.
 
 Estimator updates
 ~~~~~~~~~~~~~~~~~

@@ -41,6 +41,7 @@ module cru_reclaim
   localparam int ROW_W = BANKS * VEC_BANK_W;
   localparam int ROWS = 2 * CKPTS;
   localparam int GROUP = (PHYS_REGS + FREE_LANES - 1) / FREE_LANES;
+  localparam int POS_W = $clog2(GROUP);
   localparam logic [2:0] HOLD_CYCLES = 3'd5;
 
   // slot vectors of the decided bundle
@@ -106,7 +107,10 @@ module cru_reclaim
   logic [PHYS_REGS-1:0]  candidate;
   logic [PHYS_REGS-1:0]  picked;
   logic [GROUP-1:0]      group_bits [FREE_LANES];
+  logic [GROUP-1:0]      group_after [FREE_LANES];
   logic [GROUP-1:0]      group_pick [FREE_LANES];
+  logic [POS_W-1:0]      pick_position [FREE_LANES];
+  logic [POS_W-1:0]      last_position_q [FREE_LANES];
   logic [FREE_LANES-1:0] pick_valid;
   logic [TAG_W-1:0]      pick_tag [FREE_LANES];
 
@@ -338,25 +342,43 @@ module cru_reclaim
   // pick up to six registers
   assign candidate = free_pending_q & reader_zero;
 
+  // Each lane starts its search above its last pick and wraps to its lowest tag. A fixed
+  // lowest-first order would hold back a higher tag for as long as lower ones keep coming.
   always_comb begin
     picked = '0;
     for (int lane = 0; lane < FREE_LANES; lane++) begin
       group_bits[lane] = '0;
+      group_after[lane] = '0;
       for (int position = 0; position < GROUP; position++) begin
         if (FREE_LANES * position + lane < PHYS_REGS) begin
           group_bits[lane][position] = candidate[FREE_LANES*position+lane];
+          group_after[lane][position] = candidate[FREE_LANES*position+lane]
+                                        && POS_W'(position) > last_position_q[lane];
         end
       end
-      group_pick[lane] = lowest_one(group_bits[lane]);
+      group_pick[lane] = |group_after[lane] ? lowest_one(group_after[lane]) : lowest_one(group_bits[lane]);
       pick_valid[lane] = |group_bits[lane];
       pick_tag[lane] = '0;
+      pick_position[lane] = '0;
       for (int position = 0; position < GROUP; position++) begin
         if (FREE_LANES * position + lane < PHYS_REGS) begin
           if (group_pick[lane][position]) begin
             pick_tag[lane] = pick_tag[lane] | TAG_W'(FREE_LANES * position + lane);
+            pick_position[lane] = pick_position[lane] | POS_W'(position);
           end
           picked[FREE_LANES*position+lane] = group_pick[lane][position];
         end
+      end
+    end
+  end
+
+  // last pick of each lane, all ones after reset so that the first search starts at the lowest tag
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < FREE_LANES; lane++) begin
+      if (rst) begin
+        last_position_q[lane] <= '1;
+      end else if (pick_valid[lane]) begin
+        last_position_q[lane] <= pick_position[lane];
       end
     end
   end

@@ -23,8 +23,8 @@ clock_gate=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 if [ $# -eq 0 ]; then
   if [ "$regs" = default ]; then
     set -- "+test=workload" "+test=recovery" "+test=throttle" "+test=release" "+test=reset" "+test=estimator" \
-           "+test=weak" "+test=capacity" "+test=reclaim" "+test=stress +seed=1" "+test=stress +seed=2" \
-           "+test=stress +seed=3"
+           "+test=weak" "+test=capacity" "+test=reclaim" "+test=fairness" "+test=stress +seed=1" \
+           "+test=stress +seed=2" "+test=stress +seed=3"
   else
     set -- "+test=loops" "+test=capacity" "+test=stress +seed=4"
   fi

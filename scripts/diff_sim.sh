@@ -9,13 +9,16 @@ cd "$(dirname "$0")/.."
 repo=$PWD
 
 ref_commit=5333f53
+# The picker's order of returns differs from release 1.2's since the rotating start, so fr_* is left out. The
+# testbench still checks every return on it.
+uncompared=fr_valid,fr_tag
 period_ns=0.909
 clock_gate=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 short_runs=("+test=workload" "+test=release" "+test=throttle" "+test=recovery" "+test=stress +seed=1")
 # bench.sh's default list, then more stress seeds
 long_runs=("+test=workload" "+test=recovery" "+test=throttle" "+test=release" "+test=reset" "+test=estimator"
-           "+test=weak" "+test=capacity" "+test=reclaim" "+test=stress +seed=1" "+test=stress +seed=2"
-           "+test=stress +seed=3")
+           "+test=weak" "+test=capacity" "+test=reclaim" "+test=fairness" "+test=stress +seed=1"
+           "+test=stress +seed=2" "+test=stress +seed=3")
 for seed in $(seq 4 15); do
   long_runs+=("+test=stress +seed=$seed")
 done
@@ -90,7 +93,7 @@ if [ -n "$mutate" ]; then
 fi
 python3 scripts/diff_sim.py prefix "$build/src/ref_orig/rtl" "$build/src/ref" ref_ || die "renaming release 1.2 failed"
 python3 scripts/diff_sim.py prefix "$build/src/new_orig/rtl" "$build/src/new" new_ || die "renaming the current RTL failed"
-python3 scripts/diff_sim.py wrapper "$build/src/ref" "$build/src/new" "$build/src/cru_diff.sv" \
+python3 scripts/diff_sim.py wrapper "$build/src/ref" "$build/src/new" "$build/src/cru_diff.sv" "$uncompared" \
   || die "the wrapper cannot be made"
 if [ -z "$regs" ] && ! cmp -s "$build/src/ref/config_macros.txt" "$build/src/new/config_macros.txt"; then
   die "the RTL's default configuration macros changed since release 1.2 ($(paste -sd' ' "$build/src/ref/config_macros.txt")" \
