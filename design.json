@@ -48,7 +48,6 @@
       "+test=weak",
       "+test=capacity",
       "+test=reclaim",
-   "+test=fairness",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=stress +seed=3"
