@@ -389,19 +389,20 @@ ci: build-link macro-views macro-views-cases check-flow-cases power-classes-case
 	$(MAKE) views-cases
 	$(MAKE) diff-sim-short
 
-# Whole sign-off of release 1.3 from a clean checkout: the layout and its stream, sign-off of both grades side by side
-# with --record, then the project's own checks of the targets that sign-off does not measure and the hand-off views
-# at both grades. The verdicts are make's exit status; the own checks and views still run after a failed verdict.
-SIGNOFF_JOBS ?= 6
+# Whole sign-off from a clean checkout: the layout and its stream, sign-off of both grades with --record, then the
+# project's own checks of the targets that sign-off does not measure and the hand-off views at both grades. The
+# verdicts are make's exit status; the own checks and views still run after a failed verdict. The two runs go one
+# after the other, because side by side at six cores each they took the machine's 47 GB and one was killed.
+SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_NAMES := cru_1200mhz cru
 signoff: build-link macro-views final
 	@rm -f build/signoff_failed.txt
 	@for name in $(SIGNOFF_NAMES); do \
-	    $(SIGNOFF_CMD) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$name.log 2>&1 & \
-	done; \
-	for job in $$(jobs -p); do wait $$job || echo "a sign-off run" >> build/signoff_failed.txt; done; \
-	for name in $(SIGNOFF_NAMES); do echo "signoff: $$name"; tail -n 3 build/signoff_$$name.log; done
+	    $(SIGNOFF_CMD) run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$name.log 2>&1 \
+	        || echo "the sign-off run of $$name" >> build/signoff_failed.txt; \
+	    echo "signoff: $$name"; tail -n 3 build/signoff_$$name.log; \
+	done
 	@$(MAKE) -k checks hand-mutants diff-sim-long || echo "own checks" >> build/signoff_failed.txt
 	@for name in $(SIGNOFF_NAMES); do \
 	    $(MAKE) -k power-classes worst-endpoints SIGNOFF_NAME=$$name CHECKS_DIR=build/checks/$$name \
