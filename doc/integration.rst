@@ -7,7 +7,11 @@ east edge faces the map table and allocator, and it runs on the core clock at
 833 ps (1.2 GHz) from release 1.3. The same layout is also signed off at 909 ps
 (1.1 GHz), so that release 1.3 can replace release 1.2 in either chip with the
 same outline, pins and cycle behaviour at every port. Only the timing views
-change. These notes cover what you need to place it, connect it and time it in
+change. The layout described here is release 1.3 with two fixes (record 26):
+each lane of the free-register picker starts its search above its last pick,
+so the order in which ``fr_*`` returns registers differs from release 1.2's
+while every other output keeps its cycle behaviour, and the clock nets that
+feed the clock gates are held to M5 to M7. These notes cover what you need to place it, connect it and time it in
 the chip. Its behaviour at the ports is specified in *Buncrana-CRU
 interface*, and its design in *Buncrana-CRU specification*. Every figure below
 names the run in ``runs/`` that measured it. Figures that rest on the
@@ -16,7 +20,7 @@ typical-only SRAM views are estimates.
 Views
 -----
 
-You build the views from the routed layout of release 1.3 with ``make
+You build the views from the routed layout with ``make
 views``, which writes them to ``build/views``. ``make signoff`` builds them
 too, after the whole sign-off runs and the project's checks. The views of
 releases 1.1 and 1.2 are built from their release commits. A view is made again only when its
@@ -75,8 +79,7 @@ that it fails on each of them.
 
 ``make views-arcs`` times each model in a wrapper against the routed block
 at six inputs and six outputs, with the same constraints and the grade. The
-figures below are from record 25, on release 1.3's layout, and are the same
-at both grades.
+figures below are from record 26 and are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +92,10 @@ at both grades.
      - 0.0 ps
      - 0.0 ps
    * - clock to output, late, at six outputs
-     - +2.1 to +3.3 ps
-     - -7.6 to -7.1 ps
+     - +2.2 to +3.2 ps
+     - -8.0 to -7.4 ps
    * - clock to output, early, at six outputs
-     - -0.3 to 0.0 ps
+     - -0.1 to 0.0 ps
      - -0.2 to 0.0 ps
 
 The model writer puts the derates into the setup and hold arcs but not into
@@ -130,7 +133,7 @@ Pins
      - VDD and VSS
 
 Every pin stands where release 1.2 has it, on the same layer and with the
-same size: ``make abstract-compare`` holds the release 1.3 abstract to
+same size: ``make abstract-compare`` holds the abstract to
 release 1.2's pin table (``doc/abstract_1.2_pins.tsv``) and names no moved
 pin. Within each range the fields are interleaved to shorten the wires; the
 exact positions are in the LEF. The block uses M1 to M7 for
@@ -171,11 +174,11 @@ block's flops in the table under Clock. Every data input is captured by one
 register and every output leaves one register, through repeaters alone
 (``make port-paths``). ``core_rst_n`` is the one exception: it gates 25
 registers, each through its own AND gate. The output registers of
-``ren_stall`` and ``vd_*`` sit up to 204 um from their pins and the input
-registers of ``ren_dst_old`` up to 175 um (``make port-paths`` on release
-1.3's layout, record 24). Their paths close at 833 ps (at SS, +89.1 ps on the
+``ren_stall`` and ``vd_*`` sit up to 201 um from their pins and the input
+registers of ``ren_dst_old`` up to 173 um (``make port-paths``, record 26). Their paths close at 833 ps (at SS, +89.1 ps on the
 worst output path and +76.9 ps on the worst ``ren_dst_*`` input path in the
-flow's timing, record 24; every port path passes in sign-off, record 25), so
+flow's timing, record 24; every port path passes in sign-off, records 25
+and 26), so
 no pin and no register was moved for them.
 
 Clock
@@ -185,12 +188,13 @@ Clock
 to M7 carries it from the south pin up the middle to a central point, and an
 H-tree on M5 to M7 spreads it to regions whose leaf trees reach the
 registers. Clock gates at the head of register groups stop the clock of
-9,055 of the 10,809 flops while their group cannot change. The macros take
-their clock 3 to 7 ps ahead of the flops' mean, which needs nothing from
-you. Clock nets inside the block are held to 60 ps of transition at SS, and
+most flops while their group cannot change (9,055 of 10,809 in release 1.3,
+record 25), and the nets that feed the gates are held to M5 to M7 like the
+rest of the distribution. The macros take their clock 8 to 15 ps ahead of
+the flops' mean, which needs nothing from you. Clock nets inside the block are held to 60 ps of transition at SS, and
 the pin must be driven with a slope inside that limit. The figures below are
-on the routed parasitics of release 1.3's layout (``make clock-tree``,
-record 25), without derates and, in the second column, with the constraints'
+on the routed parasitics of the layout (``make clock-tree``,
+record 26), without derates and, in the second column, with the constraints'
 derates. The clock tree does not depend on the grade.
 
 .. list-table::
@@ -203,29 +207,28 @@ derates. The clock tree does not depend on the grade.
      - flop skew
      - macro mean
    * - SS
-     - 228.2 / 246.9 / 269.5 ps
-     - 272.7 / 297.7 ps
-     - 41.3 ps
-     - 240.1 ps
+     - 247.1 / 259.5 / 280.6 ps
+     - 286.7 / 309.9 ps
+     - 33.6 ps
+     - 244.6 ps
    * - TT
-     - 171.5 / 185.4 / 202.7 ps
-     - 194.7 / 212.8 ps
-     - 31.2 ps
-     - 181.4 ps
+     - 185.4 / 194.4 / 208.1 ps
+     - 204.1 / 218.5 ps
+     - 22.6 ps
+     - 183.9 ps
    * - FF
-     - 139.5 / 150.7 / 164.9 ps
-     - 165.9 / 181.6 ps
-     - 25.4 ps
-     - 148.0 ps
+     - 150.5 / 157.4 / 167.1 ps
+     - 173.4 / 183.9 ps
+     - 16.6 ps
+     - 149.4 ps
 
-The skew across all flops at SS is above the tree builder's 30 ps bound, and
-wider than release 1.2's 32.4 ps. Traced flop by flop (record 24), its early
-end is reader counts whose pair gates (``ICGx2`` and ``ICGx4`` in SLVT) drive
-their flops directly, and its late end ``ren_dst_old`` port registers hung
-straight on a region tap and reclaim accumulators on one leaf buffer. The
-1,371 registers on port paths, which the port budgets count from, stay within
-24.0 ps of their mean arrival at SS (bound 30 ps), and sign-off's port skew
-is 23.9 ps.
+The skew across all flops at SS, 33.6 ps, is above the tree builder's 30 ps
+bound (41.3 ps in release 1.3, 32.4 ps in release 1.2). In release 1.3 it was
+traced flop by flop (record 24): its early end was reader counts whose pair
+gates drive their flops directly, and its late end ``ren_dst_old`` port
+registers hung straight on a region tap. The 1,372 registers on port paths,
+which the port budgets count from, stay within 22.1 ps of their mean arrival
+at SS (bound 30 ps), and sign-off's port skew is 23.6 ps.
 
 The specification caps the insertion at 380 ps at SS. Balance the core's
 other units to the mean insertion of this table at each corner.
@@ -233,8 +236,8 @@ other units to the mean insertion of this table at each corner.
 Hold margin
 -----------
 
-The block meets hold at FF with 9.5 ps to spare in both modes and at both
-grades (record 25, sign-off timer, with the grade's 1.113 derate on clock
+The block meets hold at FF with 8.7 ps to spare in both modes and at both
+grades (record 26, sign-off timer, with the grade's 1.113 derate on clock
 cells and 8 ps of uncertainty). Keep a margin of your own at the top as well. Timed flat, with
 the chip's wires and clock around it, hold inside a block of this kind was 4
 to 6 ps worse than on the block alone, and a timing model's clock-to-output
@@ -292,19 +295,19 @@ no test logic in this block.
    * - chains
      - scan flops
    * - 0, 4 and 8
-     - 900 each
+     - 903 each
    * - 1 to 3, 5 to 7, 9 to 11
-     - 901 each
+     - 904 each
 
 The scan flops (``SDFH*``) feed the chain from their inverting output, so a
 chain inverts the shifted data once for each flop. A bit leaves each chain
-of 900 flops as it entered, and each chain of 901 flops inverts it. Release
-1.3 is laid out anew, so placement stitched the chains again: their lengths
-and order differ from release 1.2's (900 to 908 flops, chain 2 inverting),
-and test patterns must be generated again from the release 1.3 netlist. The
+of 904 flops as it entered, and each chain of 903 flops inverts it. The
+layout after release 1.3 was made anew, so placement stitched the chains
+again: their lengths and order differ from release 1.3's (900 and 901
+flops), and test patterns must be generated again from this netlist. The
 chain order comes with the scan-inserted netlist. ``make scan-shift`` shifts
 random data through every chain of the routed netlist and compares it with
-the expected bits (record 25).
+the expected bits (record 26).
 
 Configuration
 -------------
@@ -342,9 +345,9 @@ reads through copies without it. The drop of the chip grid down to the pins
 adds to that figure, so the chip's own budget must leave room for it.
 
 Power at TT with the activity of the testbench's workload run at 833 ps, on
-the routed parasitics of release 1.3's layout (sign-off's power step, split
-by ``scripts/power_classes.py``, record 25), is below. At 909 ps the same
-layout draws 51.1 mW (record 25), and release 1.2 drew 51.2 mW. The macros'
+the routed parasitics of the layout (sign-off's power step, split by
+``scripts/power_classes.py``, record 26), is below. At 909 ps the same
+layout draws 51.8 mW (record 26), and release 1.3 drew 51.1 mW. The macros'
 figures are the specification's, and the cells' figures leave out glitches,
 because the activity comes from a simulation without cell delays.
 
@@ -356,23 +359,23 @@ because the activity comes from a simulation without cell delays.
      - instances
      - power at 1.2 GHz
    * - flops
-     - 10,809
-     - 10.9 mW
+     - 10,845
+     - 11.0 mW
    * - clock tree buffers and clock gates
-     - 837
-     - 6.7 mW
+     - 905
+     - 6.9 mW
    * - logic, with the repair buffers and port buffers
-     - 85,603
-     - 12.1 mW
+     - 87,238
+     - 12.5 mW
    * - hold cells
-     - 4,565
-     - 0.4 mW
+     - 4,882
+     - 0.5 mW
    * - SRAM macros (specification, and the nets they drive)
      - 15
      - 23.5 mW
    * - all
-     - 101,829
-     - 53.5 mW, of which 0.39 mW leakage
+     - 103,885
+     - 54.4 mW, of which 0.40 mW leakage
 
 What rests on typical-only views
 --------------------------------
@@ -395,46 +398,50 @@ ones that shape the core's design are these:
   pipe,
 * every bundle transferred up to an ``rc_valid`` cycle is treated as squashed,
 * the register allocator starts empty after reset,
-* a configuration write is sent only with no older instruction in flight.
+* a configuration write is sent only with no older instruction in flight,
+* from cycle E of a reset on, the scheduler sends nothing for an instruction
+  renamed before the reset.
 
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Release 1.3's layout is signed off at
-both grades (record 25), and every figure in these notes is of that layout
-unless it names another run.
+The layout is signed off at both grades (record 26), and every figure in
+these notes is of that layout unless it names another run. One row stands
+in ``signoff/pending``, for the project's own utilization check: the
+release 1.2 outline, held for the drop-in, is filled to 60.7% at the
+floorplan, against the specification's 60% and the check's 0.5 points.
 
 Noted, and not open:
 
 * The worst setup paths at 833 ps are the squash walk's row choice in the
   reclaim unit (``reclaim.walk_pending_q``; on record 24's first layout the
   path ran through a chain of nine ``AO331`` cells),
-  with +9.6 ps at SS in sign-off. A prefix form of that choice
+  with +9.9 ps at SS in sign-off (record 26). A prefix form of that choice
   would remove the chain without a change at any port; it was not made
   (record 24).
-* The spread of flop insertion at SS is 41.3 ps, above the tree builder's
-  30 ps bound and wider than release 1.2's 32.4 ps (see Clock). The port-path
-  registers stay within 24.0 ps of their mean.
-* The scan chains are stitched anew, and nine of them invert (see Scan).
+* The spread of flop insertion at SS is 33.6 ps, above the tree builder's
+  30 ps bound (see Clock). The port-path registers stay within 22.1 ps of
+  their mean.
+* The scan chains are stitched anew, and three of them invert (see Scan).
 * Survivors of sign-off's mutant step are release 1.2's: the W2 region
   filter's bound, which is equivalent, and two that the project's reset check
-  kills (28 of 30 caught and 19 of 20 in control, record 25). The 11
+  kills (28 of 30 caught and 19 of 20 in control, record 26). The 11
   hand-made mutants of the stall release are caught (``make hand-mutants``).
-* The differential simulation compares release 1.3's RTL with release 1.2's,
-  which are the same, so it shows the cycle behaviour unchanged by
-  construction; it exercises no scan shift, and it treats data on an output
-  whose valid is low as a mismatch.
+* The differential simulation compares the RTL with release 1.2's on every
+  output but ``fr_valid`` and ``fr_tag``, whose order of returns changed; it
+  exercises no scan shift, and it treats data on an output whose valid is
+  low as a mismatch.
 * The induction proof of the checkpoint ring against its form before its
   registers moved into their blocks does not close (``make
   module-equiv-proof``); the map's and the zero flags' proofs close.
-* Sign-off's RTL check compares 1,640 of 35,125 points (the reader deltas) on
+* Sign-off's RTL check compares 1,640 of 35,233 points (the reader deltas) on
   random cycles rather than proving them.
 * Sign-off's DRC judges a sample of the die's windows (66 of 330) and leaves
   out the rules that stock blocks also break.
-* The output registers of ``ren_stall`` and ``vd_*`` sit up to 204 um from
-  their pins, and the ``ren_dst_old`` input registers up to 175 um (see Port
+* The output registers of ``ren_stall`` and ``vd_*`` sit up to 201 um from
+  their pins, and the ``ren_dst_old`` input registers up to 173 um (see Port
   budgets).
-* The setup and slew repair buffers (7,213 and 8,645, 2.9 mW and 3.9 mW at
+* The setup and slew repair buffers (8,572 and 8,163, 3.7 mW and 3.5 mW at
   1.2 GHz) were not traded against threshold swaps or sizing in a run of
   their own.
 * The late clock-to-output arcs of the FF models are about 8 ps optimistic

@@ -1,6 +1,38 @@
 Buncrana-CRU release notes
 ==========================
 
+Since version 1.3
+-----------------
+
+The main line after version 1.3 holds two fixes, laid out anew in one run
+from synthesis and signed off at both grades (record 26). They are not yet
+a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - Each lane of the free-register picker starts its search above its last
+       pick and wraps to its lowest ready tag. A register that is pending free
+       with a zero reader count is on ``fr_*`` within ceil(P/6) cycles (55 at
+       328). The order of returns on ``fr_*`` differs from releases 1.2 and
+       1.3; every other output keeps release 1.2's cycle behaviour.
+     - a lane that took its lowest ready tag could hold a higher one back for
+       as long as lower ones kept coming, as with an allocator that takes the
+       register returned last at full rate
+   * - Clock nets that feed clock gates count as distribution: the router
+       holds them to M5 to M7, and the clock layer report counts them as
+       non-leaf.
+     - they reach no register, yet the report counted them as leaf, and
+       959 um of their wire ran on M3 and M4 in release 1.3's layout
+   * - A new rule for the core: from cycle E on, the scheduler sends nothing
+       for an instruction renamed before the reset. Reset the unit together
+       with the scheduler.
+     - a completion owed to an instruction of the old checkpoint 0 would
+       count against the new checkpoint 0
+
 Version 1.3
 -----------
 

@@ -278,3 +278,12 @@ named in the first column.
      - 1 (after repair)
      - 0
      - 13,058
+   * - 26_picker_and_gate_clock_nets
+     - 328
+     - new layout from synthesis for the picker's rotating start and the gate-feeding clock nets on M5 to M7; make signoff from a clean checkout (the 1.1 GHz run repeated after an out-of-memory kill); own checks and views
+     - +1.4 (flow), +9.9 (833 ps), +61.2 (909 ps)
+     - 0
+     - +8.9 (flow), +8.7 (sign-off)
+     - 0
+     - 0
+     - 13,244
