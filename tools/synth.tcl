@@ -36,10 +36,13 @@ if {[llength $clock_gates]} {
 # Constraints at SS with the grade
 read_sdc -read_dir /opt/signoff constraints/cru.sdc
 
+# High effort with area as the goal beside the constraints: the cells must fit the frozen outline at the
+# specification's starting utilization, and the layout's repairs close the clock. Seed 0, so that the stages
+# name every net the equivalence check needs.
 # Keep the inner stages for the equivalence check. They do not change the netlist.
 set stages_dir [file join $out_dir stages]
 file delete -force $stages_dir
-synthesize -effort medium -stages $stages_dir
+synthesize -effort high -goal area -stages $stages_dir
 
 # Reports
 report_results > $out_dir/results.rpt
