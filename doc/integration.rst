@@ -7,7 +7,8 @@ east edge faces the map table and allocator, and it runs on the core clock at
 833 ps (1.2 GHz) from release 1.3. The same layout is also signed off at 909 ps
 (1.1 GHz), so that release 1.3 can replace release 1.2 in either chip with the
 same outline, pins and cycle behaviour at every port. Only the timing views
-change. The layout described here is release 1.3 with two fixes (record 26):
+change. The layout described here is release 1.3 with two fixes (record 26),
+laid out anew from synthesis (record 27):
 each lane of the free-register picker starts its search above its last pick,
 so the order in which ``fr_*`` returns registers differs from release 1.2's
 while every other output keeps its cycle behaviour, and the clock nets that
@@ -79,7 +80,7 @@ that it fails on each of them.
 
 ``make views-arcs`` times each model in a wrapper against the routed block
 at six inputs and six outputs, with the same constraints and the grade. The
-figures below are from record 26 and are the same at both grades.
+figures below are from record 27 and are the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +93,11 @@ figures below are from record 26 and are the same at both grades.
      - 0.0 ps
      - 0.0 ps
    * - clock to output, late, at six outputs
-     - +2.2 to +3.2 ps
-     - -8.0 to -7.4 ps
+     - +2.0 to +2.8 ps
+     - -7.7 to -6.9 ps
    * - clock to output, early, at six outputs
-     - -0.1 to 0.0 ps
-     - -0.2 to 0.0 ps
+     - -0.3 to 0.0 ps
+     - -0.2 to -0.1 ps
 
 The model writer puts the derates into the setup and hold arcs but not into
 the clock-to-output arcs, which take the derates of your session. The late
@@ -174,11 +175,11 @@ block's flops in the table under Clock. Every data input is captured by one
 register and every output leaves one register, through repeaters alone
 (``make port-paths``). ``core_rst_n`` is the one exception: it gates 25
 registers, each through its own AND gate. The output registers of
-``ren_stall`` and ``vd_*`` sit up to 201 um from their pins and the input
-registers of ``ren_dst_old`` up to 173 um (``make port-paths``, record 26). Their paths close at 833 ps (at SS, +89.1 ps on the
+``ren_stall`` and ``vd_*`` sit up to 204 um from their pins and the input
+registers of ``ren_dst_old`` up to 177 um (``make port-paths``, record 27). Their paths close at 833 ps (at SS, +89.1 ps on the
 worst output path and +76.9 ps on the worst ``ren_dst_*`` input path in the
 flow's timing, record 24; every port path passes in sign-off, records 25
-and 26), so
+to 27), so
 no pin and no register was moved for them.
 
 Clock
@@ -188,13 +189,13 @@ Clock
 to M7 carries it from the south pin up the middle to a central point, and an
 H-tree on M5 to M7 spreads it to regions whose leaf trees reach the
 registers. Clock gates at the head of register groups stop the clock of
-most flops while their group cannot change (9,055 of 10,809 in release 1.3,
-record 25), and the nets that feed the gates are held to M5 to M7 like the
-rest of the distribution. The macros take their clock 8 to 15 ps ahead of
+most flops while their group cannot change (9,055 of 10,845 behind 426
+gates, record 27), and the nets that feed the gates are held to M5 to M7 like the
+rest of the distribution. The macros take their clock 4 to 8 ps ahead of
 the flops' mean, which needs nothing from you. Clock nets inside the block are held to 60 ps of transition at SS, and
 the pin must be driven with a slope inside that limit. The figures below are
 on the routed parasitics of the layout (``make clock-tree``,
-record 26), without derates and, in the second column, with the constraints'
+record 27), without derates and, in the second column, with the constraints'
 derates. The clock tree does not depend on the grade.
 
 .. list-table::
@@ -207,28 +208,28 @@ derates. The clock tree does not depend on the grade.
      - flop skew
      - macro mean
    * - SS
-     - 247.1 / 259.5 / 280.6 ps
-     - 286.7 / 309.9 ps
-     - 33.6 ps
-     - 244.6 ps
+     - 232.1 / 250.2 / 270.8 ps
+     - 276.3 / 299.2 ps
+     - 38.7 ps
+     - 242.2 ps
    * - TT
-     - 185.4 / 194.4 / 208.1 ps
-     - 204.1 / 218.5 ps
-     - 22.6 ps
-     - 183.9 ps
+     - 172.9 / 187.5 / 202.2 ps
+     - 196.9 / 212.3 ps
+     - 29.3 ps
+     - 182.0 ps
    * - FF
-     - 150.5 / 157.4 / 167.1 ps
-     - 173.4 / 183.9 ps
-     - 16.6 ps
-     - 149.4 ps
+     - 139.4 / 152.0 / 165.3 ps
+     - 167.4 / 181.7 ps
+     - 25.9 ps
+     - 147.5 ps
 
-The skew across all flops at SS, 33.6 ps, is above the tree builder's 30 ps
-bound (41.3 ps in release 1.3, 32.4 ps in release 1.2). In release 1.3 it was
+The skew across all flops at SS, 38.7 ps, is above the tree builder's 30 ps
+bound (33.6 ps in record 26, 41.3 ps in release 1.3, 32.4 ps in release 1.2). In release 1.3 it was
 traced flop by flop (record 24): its early end was reader counts whose pair
 gates drive their flops directly, and its late end ``ren_dst_old`` port
 registers hung straight on a region tap. The 1,372 registers on port paths,
-which the port budgets count from, stay within 22.1 ps of their mean arrival
-at SS (bound 30 ps), and sign-off's port skew is 23.6 ps.
+which the port budgets count from, stay within 22.9 ps of their mean arrival
+at SS (bound 30 ps), and sign-off's port skew is 22.9 ps.
 
 The specification caps the insertion at 380 ps at SS. Balance the core's
 other units to the mean insertion of this table at each corner.
@@ -236,8 +237,8 @@ other units to the mean insertion of this table at each corner.
 Hold margin
 -----------
 
-The block meets hold at FF with 8.7 ps to spare in both modes and at both
-grades (record 26, sign-off timer, with the grade's 1.113 derate on clock
+The block meets hold at FF with 9.6 ps to spare in both modes and at both
+grades (record 27, sign-off timer, with the grade's 1.113 derate on clock
 cells and 8 ps of uncertainty). Keep a margin of your own at the top as well. Timed flat, with
 the chip's wires and clock around it, hold inside a block of this kind was 4
 to 6 ps worse than on the block alone, and a timing model's clock-to-output
@@ -307,7 +308,7 @@ again: their lengths and order differ from release 1.3's (900 and 901
 flops), and test patterns must be generated again from this netlist. The
 chain order comes with the scan-inserted netlist. ``make scan-shift`` shifts
 random data through every chain of the routed netlist and compares it with
-the expected bits (record 26).
+the expected bits (record 27).
 
 Configuration
 -------------
@@ -346,8 +347,8 @@ adds to that figure, so the chip's own budget must leave room for it.
 
 Power at TT with the activity of the testbench's workload run at 833 ps, on
 the routed parasitics of the layout (sign-off's power step, split by
-``scripts/power_classes.py``, record 26), is below. At 909 ps the same
-layout draws 51.8 mW (record 26), and release 1.3 drew 51.1 mW. The macros'
+``scripts/power_classes.py``, record 27), is below. At 909 ps the same
+layout draws 51.4 mW (record 27), and release 1.3 drew 51.1 mW. The macros'
 figures are the specification's, and the cells' figures leave out glitches,
 because the activity comes from a simulation without cell delays.
 
@@ -362,20 +363,20 @@ because the activity comes from a simulation without cell delays.
      - 10,845
      - 11.0 mW
    * - clock tree buffers and clock gates
-     - 905
-     - 6.9 mW
+     - 822
+     - 6.6 mW
    * - logic, with the repair buffers and port buffers
-     - 87,238
-     - 12.5 mW
+     - 85,547
+     - 12.3 mW
    * - hold cells
-     - 4,882
+     - 4,919
      - 0.5 mW
    * - SRAM macros (specification, and the nets they drive)
      - 15
      - 23.5 mW
    * - all
-     - 103,885
-     - 54.4 mW, of which 0.40 mW leakage
+     - 102,148
+     - 53.9 mW, of which 0.41 mW leakage
 
 What rests on typical-only views
 --------------------------------
@@ -405,27 +406,27 @@ ones that shape the core's design are these:
 Open items
 ----------
 
-The layout is signed off at both grades (record 26), and every figure in
-these notes is of that layout unless it names another run. One row stands
-in ``signoff/pending``, for the project's own utilization check: the
-release 1.2 outline, held for the drop-in, is filled to 60.7% at the
-floorplan, against the specification's 60% and the check's 0.5 points.
+The layout is signed off at both grades (record 27), and every figure in
+these notes is of that layout unless it names another run.
+``signoff/pending`` lists no open item. The release 1.2 outline, held for
+the drop-in, is filled to 60.5% at the floorplan, within the project's
+check (the specification's 60%, with 0.5 points) by 3.2 um2.
 
 Noted, and not open:
 
 * The worst setup paths at 833 ps are the squash walk's row choice in the
   reclaim unit (``reclaim.walk_pending_q``; on record 24's first layout the
   path ran through a chain of nine ``AO331`` cells),
-  with +9.9 ps at SS in sign-off (record 26). A prefix form of that choice
+  with +15.7 ps at SS in sign-off (record 27). A prefix form of that choice
   would remove the chain without a change at any port; it was not made
   (record 24).
-* The spread of flop insertion at SS is 33.6 ps, above the tree builder's
-  30 ps bound (see Clock). The port-path registers stay within 22.1 ps of
+* The spread of flop insertion at SS is 38.7 ps, above the tree builder's
+  30 ps bound (see Clock). The port-path registers stay within 22.9 ps of
   their mean.
 * The scan chains are stitched anew, and three of them invert (see Scan).
 * Survivors of sign-off's mutant step are release 1.2's: the W2 region
   filter's bound, which is equivalent, and two that the project's reset check
-  kills (28 of 30 caught and 19 of 20 in control, record 26). The 11
+  kills (28 of 30 caught and 19 of 20 in control, record 27). The 11
   hand-made mutants of the stall release are caught (``make hand-mutants``).
 * The differential simulation compares the RTL with release 1.2's on every
   output but ``fr_valid`` and ``fr_tag``, whose order of returns changed; it

@@ -4,9 +4,9 @@ Buncrana-CRU release notes
 Since version 1.3
 -----------------
 
-The main line after version 1.3 holds two fixes, laid out anew in one run
-from synthesis and signed off at both grades (record 26). They are not yet
-a release.
+The main line after version 1.3 holds two fixes (record 26), laid out anew
+in one run from synthesis and signed off at both grades (record 27). They
+are not yet a release.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,11 @@ a release.
        with the scheduler.
      - a completion owed to an instruction of the old checkpoint 0 would
        count against the new checkpoint 0
+   * - Synthesis runs at high effort with area as its goal: 79,894 cells
+       (81,227 at medium effort), 60.5% of the core at the floorplan.
+     - with the picker's registers and logic the cells filled the frozen
+       outline to 60.7%, over the specification's 60% by more than the
+       utilization check's 0.5 points
 
 Version 1.3
 -----------

@@ -287,3 +287,12 @@ named in the first column.
      - 0
      - 0
      - 13,244
+   * - 27_starting_utilization
+     - 328
+     - new layout from synthesis at high effort with area as the goal, for the starting utilization; make signoff from a clean checkout: both configurations, whole, with --record; own checks and views
+     - +9.5 (flow), +15.7 (833 ps), +64.2 (909 ps)
+     - 0
+     - +9.6 (flow), +9.6 (sign-off)
+     - 0
+     - 0
+     - 13,134

@@ -12,11 +12,11 @@ them again. It is one flat block, `cru`, on ASAP7 at 1.2 GHz (833 ps at SS,
 ![Routed layout](runs/cru_route.png)
 
 **Status: release 1.3 with two fixes, signed off at 1.2 GHz and at 1.1 GHz,
-with one own check failing (starting utilization, listed in
-`signoff/pending`).** Release 1.3 is a 1.2 GHz speed grade of release 1.2 and
+with every own check passing.** Release 1.3 is a 1.2 GHz speed grade of release 1.2 and
 a drop-in for it, with the same outline, pins (positions, layers and order)
-and modes (records 24 and 25). The main line after it holds two fixes, laid
-out anew in one run from synthesis at 833 ps, with no ECO (record 26):
+and modes (records 24 and 25). The main line after it holds two fixes
+(record 26), laid out anew in one run from synthesis at 833 ps, with no ECO
+(record 27):
 
 - Each lane of the free-register picker now starts its search above its last
   pick. A register that is pending free with a zero reader count is on
@@ -29,31 +29,36 @@ out anew in one run from synthesis at 833 ps, with no ECO (record 26):
   non-leaf: 0.00 um of non-leaf wire below M5 beyond pin access, where
   release 1.3's layout, read by the same report, has 959 um on M3 and M4.
 
-Both configurations were signed off in whole runs with `--record` on a clean
-checkout of commit 72e4ba7 (record 26): `SIGNOFF PASS cru_1200mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and
-`SIGNOFF PASS cru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
-(the 1.1 GHz run repeated after the machine killed the first for memory).
-The commits after 72e4ba7 change only the sign-off recipe, the pending list,
-records and documents.
-The layout meets every target of the 1.2 GHz grade: setup +9.9 ps at SS and
-hold +8.7 ps at FF at 833 ps (+61.2 ps and +8.7 ps at 909 ps), 54.4 mW at 1.2 GHz
-against 56.0, 13,244 um2 of cells against 14,200, 103,870 routed instances
-against 110,000, SLVT 22.9% against 32%, and static drop 1.50% against 2%.
-The project's utilization check fails: the release 1.2 outline, held for the
-drop-in, is filled to 60.7% at the floorplan, 0.7 points over the
-specification's 60% (the check allows 0.5). It is the one row in
-`signoff/pending`. `signoff run --release` was not run, neither on release
-1.3's commit nor on this one.
+Synthesis runs at high effort with area as its goal, so that the cells fit
+the frozen release 1.2 outline at the specification's starting utilization:
+60.5% at the floorplan (60.7% at the medium effort of record 26), within the
+project's check by 3.2 um2 (record 27). The RTL is record 26's.
+
+Both configurations were signed off in whole runs with `--record`, one after
+the other, by `make signoff` on a clean checkout of commit f0852a4 (record
+27): `SIGNOFF PASS cru_1200mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and
+`SIGNOFF PASS cru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+and every own check, the hand-made mutants, the long differential simulation
+and the views passed in the same run (exit status 0).
+The commits after f0852a4 change only records and documents.
+The layout meets every target of the 1.2 GHz grade: setup +15.7 ps at SS and
+hold +9.6 ps at FF at 833 ps (+64.2 ps and +9.6 ps at 909 ps), 53.9 mW at 1.2 GHz
+against 56.0, 13,134 um2 of cells against 14,200, 102,133 routed instances
+against 110,000, SLVT 24.3% against 32%, and static drop 1.61% against 2%.
+`signoff/pending` lists no open item. `signoff run --release` was not run, neither on
+release 1.3's commit nor on this one.
 
 The changes, their reasons and records, and how to rebuild releases 1.1 and
 1.2 from their release commits are in `doc/release-notes.rst` and under Older
 releases below; what changes for the chip is in `doc/integration.rst`.
 
-Noted, and not open (each in `doc/integration.rst`, record 24, 25 or 26):
+Noted, and not open (each in `doc/integration.rst`, record 24, 25, 26 or 27):
 the worst setup paths at 833 ps are the reclaim unit's squash-walk choice,
 whose chain of cells a prefix form would remove; the spread of flop
-insertion at SS is 33.6 ps, above the tree builder's 30 ps bound, while the
-port-path registers stay within 22.1 ps of their mean; the scan chains are
+insertion at SS is 38.7 ps, above the tree builder's 30 ps bound, while the
+port-path registers stay within 22.9 ps of their mean; the starting
+utilization passes its check by 3.2 um2, so an RTL change that draws the
+cells a little larger fails it again; the scan chains are
 stitched anew, and three of the twelve invert their shifted data; the
 differential simulation leaves `fr_*` out and exercises no scan; the
 survivors of sign-off's mutant step are release 1.2's (one equivalent, two
@@ -62,36 +67,36 @@ its earlier form does not close (`make module-equiv-proof`, a listed miss);
 sign-off's RTL check compares the reader deltas on random cycles rather than
 proving them; sign-off's DRC samples part of the die's windows; figures
 through the SRAM macros rest on their typical-only views; the output
-registers of `ren_stall` and `vd_*` sit up to 201 um and the `ren_dst_old`
-input registers up to 173 um from their pins; the setup and slew repair
+registers of `ren_stall` and `vd_*` sit up to 204 um and the `ren_dst_old`
+input registers up to 177 um from their pins; the setup and slew repair
 buffers were not traded in a run of their own; the FF timing models' late clock-to-output is about 8 ps
 optimistic.
 
 ## Targets and results
 
 Figures are sign-off's, from the whole runs of both configurations on a clean
-checkout of commit 72e4ba7 (record 26), unless the row names another source.
+checkout of commit f0852a4 (record 27), unless the row names another source.
 Release 1.3's are from record 25.
 
-| target | limit | at 1.2 GHz (record 26) | at 1.1 GHz (record 26) | release 1.3 at 1.2 GHz (record 25) |
+| target | limit | at 1.2 GHz (record 27) | at 1.1 GHz (record 27) | release 1.3 at 1.2 GHz (record 25) |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with the aging grade | 833 ps (1.2 GHz), 909 ps (1.1 GHz) | setup +9.9 ps, TNS 0, both modes | setup +61.2 ps, TNS 0, both modes | +9.6 ps |
-| hold at FF, grade on clock cells | at least 0 | +8.7 ps, both modes | +8.7 ps, both modes | +9.5 ps |
+| core_clk at SS, 0.63 V, 100 C, with the aging grade | 833 ps (1.2 GHz), 909 ps (1.1 GHz) | setup +15.7 ps, TNS 0, both modes | setup +64.2 ps, TNS 0, both modes | +9.6 ps |
+| hold at FF, grade on clock cells | at least 0 | +9.6 ps, both modes | +9.6 ps, both modes | +9.5 ps |
 | port budgets, late | 376 / 458 / 334 ps (1.2 GHz), 410 / 500 / 365 ps (1.1 GHz) | met | met | met |
-| power at TT, workload run, with 23.4 mW of macro power | at most 56.0 mW at 1.2 GHz (goal) | 54.4 mW (54.378) | 51.8 mW (51.825) at 1.1 GHz (no goal) | 53.5 mW |
-| cell area | at most 14,200 um2 (goal) | 13,244 um2 | the same | 13,058 um2 |
-| placed and routed instances without fill and taps | at most 110,000 (goal) | 103,870 | the same | 101,814 |
-| instances, synthesized | about 78,000 (ceiling 156,000) | 81,227 (81,212 cells and 15 macros) | the same | 80,147 |
+| power at TT, workload run, with 23.4 mW of macro power | at most 56.0 mW at 1.2 GHz (goal) | 53.9 mW (53.876) | 51.4 mW (51.365) at 1.1 GHz (no goal) | 53.5 mW |
+| cell area | at most 14,200 um2 (goal) | 13,134 um2 | the same | 13,058 um2 |
+| placed and routed instances without fill and taps | at most 110,000 (goal) | 102,133 | the same | 101,814 |
+| instances, synthesized | about 78,000 (ceiling 156,000) | 79,894 (79,879 cells and 15 macros) | the same | 80,147 |
 | transition at SS | 90 ps data, 60 ps clock | met, all 13 electrical items | met | met |
-| clock insertion at SS | at most 380 ps | 280.6 ps max (309.9 with derates), `make clock-tree` | the same | 269.5 ps |
-| port-path registers from their mean arrival at SS | at most 30 ps | 22.1 ps (flop spread 33.6 ps), `make clock-tree`; sign-off port skew 23.6 ps | the same | 24.0 ps (flop spread 41.3 ps) |
-| non-leaf clock wire below M5 (clock gate feeds counted as non-leaf) | none beyond pin access | 0.00 um (39.0 um in 1,130 pin-access stubs), `make clock-layers` | the same | 959.4 um (same report, layout rebuilt) |
-| SLVT share | at most 32% | 22.9% of 103,870 instances, `make vt-mix` | the same | 22.8% |
+| clock insertion at SS | at most 380 ps | 270.8 ps max (299.2 with derates), `make clock-tree` | the same | 269.5 ps |
+| port-path registers from their mean arrival at SS | at most 30 ps | 22.9 ps (flop spread 38.7 ps), `make clock-tree`; sign-off port skew 22.9 ps | the same | 24.0 ps (flop spread 41.3 ps) |
+| non-leaf clock wire below M5 (clock gate feeds counted as non-leaf) | none beyond pin access | 0.00 um (33.7 um in 1,029 pin-access stubs), `make clock-layers` | the same | 959.4 um (same report, layout rebuilt) |
+| SLVT share | at most 32% | 24.3% of 102,133 instances, `make vt-mix` | the same | 22.8% |
 | outline | 211.95 x 141.48 um (release 1.2's); at most 30,005 um2, aspect 1.49 to 1.51 | the same, 29,987 um2 | the same | the same |
-| starting utilization | 60% (the project's check allows 0.5 points) | 60.7% at the floorplan (68.5% routed), `make utilization`: fails, listed in `signoff/pending` | the same | 60.3% |
+| starting utilization | 60% (the project's check allows 0.5 points) | 60.5% at the floorplan (68.1% routed), `make utilization` | the same | 60.3% |
 | pins | release 1.2's positions, layers and order | all 1,380 equal to release 1.2's (`make abstract-compare`) | the same | all 1,380 equal |
 | signal layers | M1 to M7, grid on M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the same |
-| static IR drop | at most 2% per rail | VDD 1.44%, VSS 1.50% | VDD 1.34%, VSS 1.40% | 1.63% |
+| static IR drop | at most 2% per rail | VDD 1.61%, VSS 1.45% | VDD 1.50%, VSS 1.35% | 1.63% |
 | scan | full scan, 12 chains, 100 MHz shift | 12 chains of 903 and 904 flops (10,845), shifted on the routed netlist, `make scan-shift` | the same | 900 and 901 flops |
 | free registers on `fr_*` | within ceil(P/6) cycles once pending free with a zero count (interface) | longest wait 54 of 55 cycles at 328 and 85 of 86 at 512 (`make bench`, runs under the probes) | the same | starved: a register held past 3,000 cycles |
 | cycle behaviour at every port | release 1.2's, but for the order of returns on `fr_*` | testbench passes; differential simulation against release 1.2's RTL on every output but `fr_valid` and `fr_tag`, 25 runs equal (`make diff-sim-long`) | the same | every output equal |
@@ -125,8 +130,8 @@ release 1.2's RTL; and the failing cases of the project's own view, SRAM-view,
 power class, worst-endpoint, zero-flag, hand-made mutant, abstract and
 differential simulation checks. The differential simulation takes release
 1.2's RTL from the git history (the commit that folded it in), so CI needs a
-clone with its history. On a clean clone of commit 97e7fbd with an empty
-HOME, `.ci/run` took 21.5 min, alone on the machine (record 26).
+clone with its history. On a clean clone of commit f0852a4 with an empty
+HOME, `.ci/run` took 20.2 min, alone on the machine (record 27).
 
 `make signoff` rebuilds everything from a clean checkout: the layout at 833
 ps and its GDS. It then runs the whole sign-off of both configurations, one
@@ -142,11 +147,11 @@ endpoints of each run, and the hand-off views with timing models and
 constraints at both grades (`make views views-check views-arcs`) and the
 abstract's comparison with release 1.2's pins (`make abstract-compare`). It
 fails when a verdict is not SIGNOFF PASS or an own check fails, after running
-them all, so it fails now on the utilization check listed in
-`signoff/pending`. `SIGNOFF_JOBS` (default 8) sets each run's cores. Run nothing else
-heavy beside it: in record 26 the two runs side by side at six cores each
-took the machine's 47 GB and the 1.1 GHz run was killed, so they now run one
-after the other (about 1 h 30 min each).
+them all. On a clean clone of commit f0852a4 it passed in 2 h 43 min, each
+sign-off run taking about 65 min on eight cores (record 27). `SIGNOFF_JOBS`
+(default 8) sets each run's cores. Run nothing else heavy beside it: in record
+26 the two runs side by side at six cores each took the machine's 47 GB and
+the 1.1 GHz run was killed, so they run one after the other.
 Results go to `build/`, which the Makefile links to
 `/var/cache/buncrana-cru/build`. A stage reruns only when the content of its
 inputs changes. `GRADE` (default 1200) sets the grade that synthesis and
@@ -160,7 +165,7 @@ There is no patch, so those targets stop at `eco-src`, and CI runs
 none of them. Of release 1.2's ECO checks, CI still runs the failing case of
 the hand-made mutant list (`make hand-mutants-cases`), and `make signoff` the
 11 mutants themselves (`make hand-mutants`), now on the RTL. The two fixes
-after release 1.3 were laid out by a new run from synthesis, so no ECO script,
+after release 1.3 were laid out by new runs from synthesis (records 26 and 27), so no ECO script,
 patch or metal change was made for them.
 
 `make bench` runs the testbench alone, with the checks inside the unit that
