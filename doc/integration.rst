@@ -410,7 +410,7 @@ The layout is signed off at both grades (record 27), and every figure in
 these notes is of that layout unless it names another run.
 ``signoff/pending`` lists no open item. The release 1.2 outline, held for
 the drop-in, is filled to 60.5% at the floorplan, within the project's
-check (the specification's 60%, with 0.5 points) by 3.2 um2.
+check (the specification's 60%, with 0.5 points) by 4.1 um2.
 
 Noted, and not open:
 

@@ -114,7 +114,7 @@ What the builds show:
   synthesis builds for both and keeps the one that is smaller or faster;
   F is both: 1,333 fewer cells than A, 67.1 um2 less at the floorplan, and
   an estimate that meets the clock.
-* F is within the check by 3.2 um2 (60.49%). The check will fail again on
+* F is within the check by 4.1 um2 (60.49%). The check will fail again on
   an RTL change that draws the cells a little larger.
 
 The build with four seeds kept seed 0, which is F. A seed above 0 would also
@@ -274,7 +274,7 @@ What failed or was not run
 --------------------------
 
 ``signoff run --release`` was run on neither configuration. The
-utilization check passes by 3.2 um2. The flop skew at SS, 38.7 ps, is
+utilization check passes by 4.1 um2. The flop skew at SS, 38.7 ps, is
 further above the tree builder's 30 ps bound than record 26's 33.6 ps; the
 port-path registers stay within 22.9 ps. D was synthesized but not put on
 the floorplan, since its synthesis area was already above A's.

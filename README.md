@@ -32,7 +32,7 @@ and modes (records 24 and 25). The main line after it holds two fixes
 Synthesis runs at high effort with area as its goal, so that the cells fit
 the frozen release 1.2 outline at the specification's starting utilization:
 60.5% at the floorplan (60.7% at the medium effort of record 26), within the
-project's check by 3.2 um2 (record 27). The RTL is record 26's.
+project's check by 4.1 um2 (record 27). The RTL is record 26's.
 
 Both configurations were signed off in whole runs with `--record`, one after
 the other, by `make signoff` on a clean checkout of commit f0852a4 (record
@@ -57,7 +57,7 @@ the worst setup paths at 833 ps are the reclaim unit's squash-walk choice,
 whose chain of cells a prefix form would remove; the spread of flop
 insertion at SS is 38.7 ps, above the tree builder's 30 ps bound, while the
 port-path registers stay within 22.9 ps of their mean; the starting
-utilization passes its check by 3.2 um2, so an RTL change that draws the
+utilization passes its check by 4.1 um2, so an RTL change that draws the
 cells a little larger fails it again; the scan chains are
 stitched anew, and three of the twelve invert their shifted data; the
 differential simulation leaves `fr_*` out and exercises no scan; the
